@@ -10,7 +10,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 THREADS   := 8
 
 SYNTH_DIR   := build/synth
-FLOW_DIR    := build/flow
+FLOW_DIR    ?= build/flow
 STAMP_DIR   := $(FLOW_DIR)/stamps
 LOG_DIR     := $(FLOW_DIR)/logs
 REPORT_DIR  := $(FLOW_DIR)/reports

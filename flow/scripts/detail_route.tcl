@@ -16,7 +16,7 @@ file mkdir $reports
 # so that a database can be written early for a first sign-off run. A later
 # session cannot route on from it, because the router starts its initial
 # pass again.
-set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 10}]
+set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 14}]
 set_thread_count $threads
 set end_iter {}
 if {[info exists ::env(ROUTE_END_ITER)]} {

@@ -15,6 +15,11 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 read_db $::env(IN_ODB)
 
+# One free site each side of every cell at legalization. The first full
+# route (droute-3) left most of its violations as M2 end-of-line keep-outs
+# between abutting cells' pin-access stubs; the gap gives each stub room.
+set_placement_padding -global -left 1 -right 1
+
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
