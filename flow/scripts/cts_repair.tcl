@@ -24,6 +24,11 @@ foreach {corner pvt} {WC SS BC FF} {
 
 read_db $::env(IN_ODB)
 
+# One free site each side of every cell at legalization. The first full
+# route (droute-3) left most of its violations as M2 end-of-line keep-outs
+# between abutting cells' pin-access stubs; the gap gives each stub room.
+set_placement_padding -global -left 1 -right 1
+
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -49,6 +54,21 @@ proc report_corners {label} {
 }
 
 report_corners "after tree"
+
+# ------------------------------------------------------------------------------
+# Clock edits
+# ------------------------------------------------------------------------------
+
+# The first full sign-off run (signoff-1) failed clock-pin slew on far sinks
+# of two leaf nets and port skew on one early port register. Far sinks and
+# port registers off the mean, early or late, are fixed here on the tree,
+# ahead of repair and routing, so that the routed database needs no clock
+# ECO.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set fix_prefix cts
+source [file join [file dirname [info script]] clock_fixes.tcl]
+report_corners "clock edits"
 
 # ------------------------------------------------------------------------------
 # Setup at the slow corner, hold at the fast corner

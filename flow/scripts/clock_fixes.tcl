@@ -1,0 +1,172 @@
+# ==============================================================================
+# clock_fixes.tcl   Far clock sinks and port registers off the mean
+# ==============================================================================
+
+# Sourced by cts_repair.tcl on the built tree and by eco.tcl on the routed
+# database, after the SDC is read with the tree built. It expects $block and
+# $dbu, names new cells and nets after $fix_prefix, and leaves in $touched
+# the clock nets whose sinks it moved.
+
+if {![info exists fix_prefix] || ![info exists block] || ![info exists dbu]} {
+  error "clock_fixes: fix_prefix, block and dbu must be set by the caller"
+}
+set touched {}
+
+# ------------------------------------------------------------------------------
+# Clock-pin slew
+# ------------------------------------------------------------------------------
+
+# A leaf net whose flops lie far apart leaves the far ones with a slow edge.
+# Sign-off allows 60 ps at TT, and SS slews of the tree run 1.1 times TT.
+# Every flop clock pin above 58 ps at SS that lies more than 15 um from its
+# driver seeds a group of the net's sinks within 10 um of it, and each group
+# is moved onto a buffer of its own at its centre.
+proc pin_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  lassign [pin_xy $a] ax ay
+  lassign [pin_xy $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+set slow_nets {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property $pin slew_max] <= 58.0} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  dict lappend slow_nets [[$iterm getNet] getName] $iterm
+}
+
+set far_limit   [expr {15.0 * $dbu}]
+set group_limit [expr {10.0 * $dbu}]
+set index 0
+dict for {name slow} $slow_nets {
+  set net    [$block findNet $name]
+  set driver [net_driver $net]
+  if {$driver eq ""} { error "clock_fixes: clock net $name has no driver" }
+
+  set taken {}
+  foreach seed $slow {
+    if {[dict exists $taken $seed] || [distance $seed $driver] <= $far_limit} continue
+    set group {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || [dict exists $taken $iterm]} continue
+      if {[distance $iterm $seed] <= $group_limit} {
+        lappend group $iterm
+        dict set taken $iterm 1
+      }
+    }
+    set sx 0
+    set sy 0
+    foreach iterm $group {
+      lassign [pin_xy $iterm] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / [llength $group] / double($dbu)}]
+    set cy [expr {$sy / [llength $group] / double($dbu)}]
+    set pins [lmap iterm $group {get_pins [$iterm getName]}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -load_pins $pins \
+      -location [list $cx $cy] -buffer_name ${fix_prefix}_clkbuf_$index -net_name ${fix_prefix}_clknet_$index
+
+    # The new net takes a numbered name, so it is found from a load
+    set new_net [[lindex $group 0] getNet]
+    $new_net setSigType CLOCK
+    lappend touched $name [$new_net getName]
+    puts [format "clock_fixes: %d sinks of %s on ${fix_prefix}_clkbuf_%d at (%.1f, %.1f)" [llength $group] $name $index $cx $cy]
+    incr index
+  }
+  if {![dict size $taken]} {
+    puts "clock_fixes: clock net $name is slow but has no far sink"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# Sign-off wants every register on a port path within 5% of the period
+# (58.8 ps) of the mean clock arrival at every corner. Port registers more
+# than 48 ps early at either corner get a delay buffer on their clock pin.
+proc note_register {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq "" || [string match ICG* [get_property $cell ref_name]]} return
+  set clock [get_pins -quiet [get_full_name $cell]/CLK]
+  if {[llength $clock]} { dict set ::port_clocks [get_full_name $clock] 1 }
+}
+
+set port_clocks {}
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  note_register [get_property $path_end endpoint]
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+  note_register [get_property $path_end startpoint]
+}
+if {![dict size $port_clocks]} { error "clock_fixes: no register found on a port path" }
+
+# Offsets are taken at SS, where they are largest.
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+
+set delayed 0
+foreach name [dict keys $port_clocks] {
+  set pin    [get_pins $name]
+  set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+  # A late register moves up one level of the tree, onto the net that feeds
+  # its leaf buffer, which takes that buffer's delay off its clock. In
+  # cts-3 the u_deliver port registers were 77 to 79 ps late on leaves
+  # 50 um from their level-4 buffer.
+  if {$offset > 48.0} {
+    set iterm  [sta::sta_to_db_pin $pin]
+    set leaf   [$iterm getNet]
+    set driver [net_driver $leaf]
+    set input  [expr {$driver eq "" ? "NULL" : [[$driver getInst] findITerm A]}]
+    if {$input eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || [$input getNet] eq "NULL"} {
+      puts [format "clock_fixes: port register clock %s is %.1f ps late, left as it is" $name $offset]
+      continue
+    }
+    set upper [$input getNet]
+    $iterm disconnect
+    $iterm connect $upper
+    lappend touched [$leaf getName] [$upper getName]
+    puts [format "clock_fixes: port register clock %s is %.1f ps late, moved from %s to %s" \
+      $name $offset [$leaf getName] [$upper getName]]
+    continue
+  }
+  if {$offset >= -48.0} continue
+  # A BUFx2 stage adds more than 40 ps at SS here: in cts-3 one stage took
+  # u_dec_in/beat_op[159] from -85.9 ps to inside -46 ps. A second stage is
+  # added only beyond -95 ps.
+  set stages [expr {$offset < -95.0 ? 2 : 1}]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [pin_xy $iterm] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net [[$iterm getNet] getName]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets $net] -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${fix_prefix}_clkdelay_${delayed}_$stage -net_name ${fix_prefix}_clkdelaynet_${delayed}_$stage
+    set new_net [$iterm getNet]
+    $new_net setSigType CLOCK
+    lappend touched $net [$new_net getName]
+  }
+  puts [format "clock_fixes: port register clock %s is %.1f ps early, delayed by %d stages of ${fix_prefix}_clkdelay_%d" \
+    $name $offset $stages $delayed]
+  incr delayed
+}
