@@ -24,6 +24,11 @@ foreach {corner pvt} {WC SS BC FF} {
 
 read_db $::env(IN_ODB)
 
+# One free site each side of every cell at legalization. The first full
+# route (droute-3) left most of its violations as M2 end-of-line keep-outs
+# between abutting cells' pin-access stubs; the gap gives each stub room.
+set_placement_padding -global -left 1 -right 1
+
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -77,6 +82,8 @@ report_corners "routed"
 # ------------------------------------------------------------------------------
 
 repair_design
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] slew_fix.tcl]
 
 global_route -start_incremental
 detailed_placement
@@ -85,8 +92,11 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 report_corners "design repair"
 
-repair_timing -setup -setup_margin 0 -repair_tns 20
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+# Sign-off on the first full route (signoff-1) read setup 3.4 ps and hold
+# 12.5 ps worse than these parasitics on its worst paths, so the margins
+# cover that step.
+repair_timing -setup -setup_margin 5 -repair_tns 20
+repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 
 global_route -start_incremental
 detailed_placement
