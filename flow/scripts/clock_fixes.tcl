@@ -151,10 +151,11 @@ foreach name [dict keys $port_clocks] {
     continue
   }
   if {$offset >= -48.0} continue
-  # A BUFx2 stage adds more than 40 ps at SS here: in cts-3 one stage took
-  # u_dec_in/beat_op[159] from -85.9 ps to inside -46 ps. A second stage is
-  # added only beyond -95 ps.
-  set stages [expr {$offset < -95.0 ? 2 : 1}]
+  # A BUFx2 stage adds about 27 ps at SS: in cts-4 one stage took
+  # u_rename_out/rn_op[39] from -86.1 to -59.0 ps and rn_op[194] from -77.9
+  # to -51.3 ps. The chain takes one stage, and one more for each 27 ps
+  # beyond 48 ps early.
+  set stages [expr {1 + int(floor((-$offset - 48.0) / 27.0))}]
   set iterm [sta::sta_to_db_pin $pin]
   lassign [pin_xy $iterm] x y
   for {set stage 0} {$stage < $stages} {incr stage} {
