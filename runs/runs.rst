@@ -27,9 +27,19 @@ groute-2     32      groute       -0.4      -0.4        +11.4     0         -   
 droute-2     32      droute       -         -           -         -         26,091  -           route_second.rst
 droute-3     32      droute       -         -           -         -         6,344   -           route_second.rst
 signoff-1    32      sign-off     -3.8      -6.9        -1.1      -         6,344   16,491      signoff_first.rst
+place-5      32      placement    +0.6      0           +8.1      -         -       15,535      route_third.rst
+cts-3        32      clock tree   +0.8      0           -19.3     -         -       -           route_third.rst
+groute-3     32      groute       -843.0    -329,496    -56.7     0         -       -           route_third.rst
+place-6      32      placement    +4.8      0           +10.9     -         -       15,461      route_third.rst
+cts-4        32      clock tree   -3.0      -7.0        -30.1     -         -       -           route_third.rst
+groute-4     32      groute       -2.2      -3.5        +13.3     0         -       -           route_third.rst
+droute-4     32      droute       -         -           -         -         6,754   -           route_third.rst
+signoff-2    32      sign-off     -20.4     -35.9       +2.6      -         6,754   16,555      route_third.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
 
 The DRC figures are the router's own counts: after the initial pass for
 droute-1 and droute-2, which were stopped, and after the first repair pass
-for droute-3, which was stopped there on purpose. The slack of signoff-1 is
-the sign-off command's, on its own extraction of the droute-3 database.
+for droute-3 and droute-4, which were stopped there on purpose. groute-3
+was a trial, stopped during its timing repair; its slack is that after
+design repair. The slack of signoff-1 and signoff-2 is the sign-off
+command's, on its own extraction of the droute-3 and droute-4 databases.

@@ -10,7 +10,7 @@ two-entry fill buffer. The block is one flat level, `capelin_uoc`, in ASAP7
 at 850 MHz with eight `fakeram7_64x28` tag macros and six `fakeram_256x128`
 data macros, and a power grid built down from the bump map.
 
-![Routed design of droute-3 (supply mesh and fill hidden)](runs/routed.png)
+![Routed design of droute-4 (supply mesh and fill hidden)](runs/routed.png)
 
 ![Placed design, coloured by unit: queue blue, FTQ red, fill green, tag logic orange, PLRU light orange, macros grey](runs/placement.png)
 
@@ -20,26 +20,26 @@ and the integration notes in `doc/integration.rst`.
 
 ## Targets and results
 
-The block is **not signed off**. The first full sign-off run (signoff-1,
+The block is **not signed off**. The second full sign-off run (signoff-2,
 both modes) ended with SIGNOFF FAIL on a route that had not converged. Figures
 below come from the runs named in the last column (see `runs/runs.rst`).
 
 | Target                                   | Limit                | Measured                              | Run            |
 |------------------------------------------|----------------------|---------------------------------------|----------------|
-| Core clock at SS, 5% OCV, extracted      | 1.176 ns, WNS >= 0   | -3.8 ps, 3 endpoints (fail)           | signoff-1      |
-| Hold at FF, extracted                    | >= 0                 | -1.1 ps, 1 endpoint (fail)            | signoff-1      |
-| Port registers about the mean clock      | within 58.8 ps       | one at -63.1 ps (fail)                | signoff-1      |
-| Clock-pin slew at TT                     | <= 60 ps             | 79.8 ps on 2 pins (fail)              | signoff-1      |
-| Hit ops per cycle (workload)             | >= 5.99              | 6.00                                  | signoff-1      |
-| Hit latency                              | <= 7 cycles          | 7 (short block), 6 (full line)        | signoff-1      |
-| Decoder pass-through latency             | <= 4 cycles          | 3                                     | signoff-1      |
-| Cells                                    | about 50,000         | 46,008 synthesized, 54,318 routed     | signoff-1      |
-| SLVT share                               | <= 25%               | 0.9%                                  | signoff-1      |
-| Outline                                  | 1.6:1 at 48%         | 233.712 x 146.070 um, 47.97%          | place-4        |
-| Static IR drop per rail (workload power) | <= 2.4%              | 1.51% VDD, 1.75% VSS (estimate)       | signoff-1      |
-| Power, workload at TT                    | none                 | 55.9 mW, 43.5 of it macros (estimate) | signoff-1      |
-| Signal layers                            | M1 to M7             | M2 to M7                              | droute-3       |
-| Router violations                        | 0                    | 6,344 after the first repair pass     | droute-3       |
+| Core clock at SS, 5% OCV, extracted      | 1.176 ns, WNS >= 0   | -20.4 ps, 2 endpoints (fail)          | signoff-2      |
+| Hold at FF, extracted                    | >= 0                 | +2.6 ps                               | signoff-2      |
+| Port registers about the mean clock      | within 58.8 ps       | at most 51.3 ps                       | signoff-2      |
+| Clock-pin slew at TT                     | <= 60 ps             | 82.8 ps on 2 pins (fail)              | signoff-2      |
+| Hit ops per cycle (workload)             | >= 5.99              | 6.00                                  | signoff-2      |
+| Hit latency                              | <= 7 cycles          | 7 (short block), 6 (full line)        | signoff-2      |
+| Decoder pass-through latency             | <= 4 cycles          | 3                                     | signoff-2      |
+| Cells                                    | about 50,000         | 46,008 synthesized, 54,921 routed     | signoff-2      |
+| SLVT share                               | <= 25%               | 1.0%                                  | signoff-2      |
+| Outline                                  | 1.6:1 at 48%         | 233.712 x 146.070 um, 47.97%          | place-6        |
+| Static IR drop per rail (workload power) | <= 2.4%              | 1.51% VDD, 1.75% VSS (estimate)       | signoff-2      |
+| Power, workload at TT                    | none                 | 56.1 mW, 43.5 of it macros (estimate) | signoff-2      |
+| Signal layers                            | M1 to M7             | M2 to M7                              | droute-4       |
+| Router violations                        | 0                    | 6,754 after the first repair pass     | droute-4       |
 
 ## Building
 
@@ -66,9 +66,11 @@ of their inputs changes.
 ## Status
 
 Figures are from the RTL of commit `f2ef54c` (frozen), the bench of commit
-`985bd13`, the flow scripts of commit `a09ca91` and the runs recorded in
-`runs/`. Paths and power that touch the SRAMs rest on the kit's typical-only
-macro views, so those figures are estimates.
+`985bd13`, the flow scripts of commit `be3edad` (`a712cb5` changes only the
+delay-stage count of `flow/scripts/clock_fixes.tcl`, which the recorded
+runs used in its earlier form) and the runs recorded in `runs/` (the third
+pass is in `runs/route_third.rst`). Paths and power that touch the SRAMs
+rest on the kit's typical-only macro views, so those figures are estimates.
 
 The RTL is frozen at `f2ef54c` (specification, section 13). The die outline
 at freeze is 233.712 x 146.070 um, core 229.392 x 141.750 um.
@@ -78,39 +80,37 @@ the two Murphi models; the full RTL at `UOQ_DEPTH` 32; the independent bench
 (12 runs, 100% lines, 98.5% branches, 28 of 30 and 20 of 20 mutants, in CI);
 constraints for both modes; scan (16 chains of 367 and 368 flops, shift
 simulation through every chain of the final netlist); the clock tree with the
-SRAMs on the register tree; global route with no overflow; a routed database,
-GDS and one full sign-off run in both modes (signoff-1, recorded in
-`runs/signoff.csv`). In that run lock, design, bench, coverage, mutants,
+SRAMs on the register tree and the port registers and far sinks fixed on the
+tree; global route with no overflow; a routed database, GDS and two full
+sign-off runs in both modes (signoff-1 and signoff-2, the latter recorded in
+`runs/signoff.csv`). In signoff-2 lock, design, bench, coverage, mutants,
 gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
-power, ir, parasitics, corners, sdc, constrained and exceptions passed.
+power, ir, corners, parasitics, sdc, constrained, exceptions and goals
+passed, hold closed in both modes, and port skew and capacitance, which
+failed in signoff-1, passed.
 
 Open, each in `signoff/pending` with its figure:
 
-- Routing. Detailed routing was stopped after its first repair pass
-  (droute-3, 6,344 router violations, mostly M2 end-of-line rules over the
-  micro-op queue). The LVS shorts (265) and the DRC markers (215 in 11
-  rules, in 72 of 360 windows) follow from it. A full route takes more than
-  the two hours that one repair pass and the initial pass took here.
-- Slack: -3.8 ps setup at SS and -1.1 ps hold at FF, both on writes into the
-  data macros.
-- Clocks: one port register 63.1 ps early against 58.8, and two clock pins
-  at 79.8 ps at TT against 60. The ECO stage (`flow/scripts/eco.tcl`) was
-  written for these and the slack misses, and was tried on the global-route
-  database only; it has not run on a routed database.
-- Electrical: 80 slew pins at SS (worst 485 ps against 320) on nets that
-  cross the data-macro field, whose 12 um channels hold no rows, and one
-  capacitance pin.
+- Routing. Detailed routing stops after its first repair pass so that a
+  sign-off run fits in a session (droute-4, 6,754 router violations, mostly
+  M2 end-of-line rules, in the same places as in droute-3: above the data
+  row and in the east strip, where the data macros' read and write data meet
+  the queue and the fill logic). The LVS shorts (278) and the DRC markers
+  (229 in 13 rules, in 72 of 360 windows) follow from it. The first two
+  router passes took 1 h 28 min on 14 threads; a full route has not been run.
+- Slack: -20.4 ps setup at SS on two writes into a data macro, whose write
+  data crosses the macro field on a 53.7 fF wire.
+- Clocks: two clock pins of one leaf net in the queue at 82.8 ps at TT
+  against 60, after routing (46.7 ps at the tree stage).
+- Electrical: 104 slew pins at SS (worst 548 ps against 320) on nets that
+  cross the data-macro field and on `u_fill` and `u_deliver` nets that
+  timing repair rerouted after the slew step at global route.
 
-The first sign-off run ended `SIGNOFF FAIL` (22 checks passed; routing,
-drc, lvs, slack, clocks and electrical failed). With the rows now in
-`signoff/pending`, every failing item of that run is listed, and its figures
-are recorded in `runs/signoff.csv`. `make signoff` builds through the ECO
-stage, which this database skipped, so signoff-1 judged a database that
-`make` does not rebuild exactly, and `make signoff` has not been run end to
-end. The hand-off views (GDS, LEF, Liberty at
-SS, TT and FF, netlists, SPEF, SDC, bump plan) were written from the same
-database by `flow/scripts/views.tcl`, one session a corner, and passed
-`scripts/check_views.py`. They are not committed.
+`make signoff` builds through the ECO stage and a full route, which neither
+sign-off run's database had: both judged a route stopped after its first
+repair pass (`ROUTE_END_ITER=1`) with no ECO, so `make signoff` has not been
+run end to end. The hand-off views were written and checked from the
+signoff-1 database only; they are not committed.
 
 Known weaknesses, found by the project's own probes and reading:
 
@@ -146,8 +146,13 @@ Known weaknesses, found by the project's own probes and reading:
 - Placement puts the tag array's valid bits and compare north-west of the tag
   cluster, not in its compare channel.
 - The 12 um data channels hold no rows, so repair cannot buffer a net that
-  crosses the data-macro field. Such nets carry the worst slew misses (485 ps
-  against 320) and the worst setup path.
+  crosses the data-macro field. Such nets carry the worst slew misses (548 ps
+  against 320 in signoff-2) and the worst setup path. Sizing up their
+  drivers (`flow/scripts/slew_fix.tcl`) runs before the last timing repair
+  at global route, which then leaves new misses behind it. A repeater at a
+  clear corner of such a net's path was tried and crashed both the
+  legalizer (built with `insert_buffer`) and the global router's
+  incremental update (built in the database); it is not in the flow.
 - The ECO stage has only been tried on the global-route database. Whether
   its `detailed_route` on a routed database reroutes only the touched nets or
   the whole block, and how long that takes here, is not known.
@@ -157,4 +162,19 @@ Known weaknesses, found by the project's own probes and reading:
   as in a fresh route) and was stopped there. A route must therefore run
   to the end in one session.
 - The sign-off DRC ran on 72 of the die's 360 windows; the other windows
-  were not checked in signoff-1.
+  were not checked in signoff-1 or signoff-2.
+- Hold repair on the built tree stopped with `RSZ-0064` at -29.7 ps after
+  1,797 buffers in cts-4 (cts-2 reached +2.4 ps on the same tree structure),
+  on scan paths from the clock-gated trees, which reach their flops about
+  75 ps before the register tree at FF. Global route then added 1,494 more.
+  The cause of the difference to cts-2 has not been found.
+- The free site beside each cell at legalization was meant to cut the M2
+  end-of-line keep-outs; the router's first pass had as many as before
+  (10,938 against 11,361), so it has not shown a gain. It stays in the flow
+  as run for signoff-2.
+- A placement density of 0.50 with heavier derating of M2 to M4 at global
+  route was tried (place-5, groute-3) and gave 23% more wire and -843 ps
+  after design repair; it was stopped and is not in the flow.
+- The recorded runs place-6 to droute-4 were made in a build folder of their
+  own (`FLOW_DIR=build/flow_y`), and the final stage, GDS and sign-off run
+  on droute-4's database by hand, as for signoff-1.
