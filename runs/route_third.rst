@@ -206,9 +206,29 @@ cells, bump plan.
 - The padding did not reduce the router's first-pass violations, and added
   5% of wire at global route. Its 36-minute saving over droute-3 in the two
   router passes is not shown to come from it.
-- Slew repair has to run after the last timing repair at global route.
+- Slew repair has to run after the last timing repair at global route
+  (done in groute-5, section 7).
 - A full route takes longer than one session leaves after the earlier
   stages; the first two passes alone took 1 h 28 min and left 6,754
   violations, in the same regions as before. Cutting the wire at the mouths
   of the data channels (floorplan) is the lever that the router's map points
   to.
+
+7 Slew step after timing repair (groute-5)
+==========================================
+
+``flow/scripts/global_route.tcl`` was changed after signoff-2 so that design
+repair, the slew step and a small hold repair (2% of buffers at most) run
+after the last timing repair, ahead of a final incremental route. The stage
+was run again on the cts-4 database (groute-5, four threads, in a folder of
+its own). Up to timing repair it repeated groute-4 to the picosecond; then:
+
+=======================================  ========  ==========  ==========  ==============
+Step                                     WNS SS    TNS SS      Hold FF     Slew/cap pins
+=======================================  ========  ==========  ==========  ==============
+after timing repair (as groute-4)        -2.2      -3.5        +13.3       41
+after design repair, slew step, hold     -2.3      -3.7        +14.1       0
+=======================================  ========  ==========  ==========  ==============
+
+Design repair cleared the misses on its own (the slew step then found none),
+and hold repair added nine buffers. groute-5 has not been routed.

@@ -35,6 +35,7 @@ cts-4        32      clock tree   -3.0      -7.0        -30.1     -         -   
 groute-4     32      groute       -2.2      -3.5        +13.3     0         -       -           route_third.rst
 droute-4     32      droute       -         -           -         -         6,754   -           route_third.rst
 signoff-2    32      sign-off     -20.4     -35.9       +2.6      -         6,754   16,555      route_third.rst
+groute-5     32      groute       -2.3      -3.7        +14.1     0         -       -           route_third.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
 
 The DRC figures are the router's own counts: after the initial pass for

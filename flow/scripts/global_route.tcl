@@ -82,8 +82,6 @@ report_corners "routed"
 # ------------------------------------------------------------------------------
 
 repair_design
-set block [ord::get_db_block]
-source [file join [file dirname [info script]] slew_fix.tcl]
 
 global_route -start_incremental
 detailed_placement
@@ -104,6 +102,26 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 report_corners "timing repair"
+
+# ------------------------------------------------------------------------------
+# Slew after timing repair
+# ------------------------------------------------------------------------------
+
+# Timing repair and its reroute leave slew misses of their own: in groute-4
+# the slew step found none after design repair, and 41 pins were over the
+# limit after timing repair (up to 498 ps). Design repair and the slew step
+# therefore run last, and hold is repaired again after them.
+repair_design
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] slew_fix.tcl]
+repair_timing -hold -hold_margin 20 -max_buffer_percent 2
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
+
+estimate_parasitics -global_routing
+report_corners "slew repair"
 
 # The kit has no antenna rules, so no diodes go in here.
 check_placement -verbose

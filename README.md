@@ -148,8 +148,11 @@ Known weaknesses, found by the project's own probes and reading:
 - The 12 um data channels hold no rows, so repair cannot buffer a net that
   crosses the data-macro field. Such nets carry the worst slew misses (548 ps
   against 320 in signoff-2) and the worst setup path. Sizing up their
-  drivers (`flow/scripts/slew_fix.tcl`) runs before the last timing repair
-  at global route, which then leaves new misses behind it. A repeater at a
+  drivers (`flow/scripts/slew_fix.tcl`) ran before the last timing repair
+  at global route in groute-4, which then left new misses behind it. Design
+  repair and the slew step now run after timing repair; on the cts-4
+  database that left no slew or capacitance miss at global route (groute-5,
+  41 before), but groute-5 has not been routed. A repeater at a
   clear corner of such a net's path was tried and crashed both the
   legalizer (built with `insert_buffer`) and the global router's
   incremental update (built in the database); it is not in the flow.
