@@ -66,10 +66,12 @@ of their inputs changes.
 ## Status
 
 Figures are from the RTL of commit `f2ef54c` (frozen), the bench of commit
-`985bd13`, the flow scripts of commit `be3edad` (`a712cb5` changes only the
-delay-stage count of `flow/scripts/clock_fixes.tcl`, which the recorded
-runs used in its earlier form) and the runs recorded in `runs/` (the third
-pass is in `runs/route_third.rst`). Paths and power that touch the SRAMs
+`985bd13`, the flow scripts of commit `be3edad` and the runs recorded in
+`runs/` (the third pass is in `runs/route_third.rst`). Two later script
+changes were not used by the recorded runs up to signoff-2: `a712cb5`
+changes the delay-stage count of `flow/scripts/clock_fixes.tcl`, and
+`e7deabe` moves design repair and the slew step after timing repair in
+`flow/scripts/global_route.tcl`, which only groute-5 ran. Paths and power that touch the SRAMs
 rest on the kit's typical-only macro views, so those figures are estimates.
 
 The RTL is frozen at `f2ef54c` (specification, section 13). The die outline
