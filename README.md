@@ -71,8 +71,9 @@ Figures are from the RTL of commit `f2ef54c` (frozen), the bench of commit
 changes were not used by the recorded runs up to signoff-2: `a712cb5`
 changes the delay-stage count of `flow/scripts/clock_fixes.tcl`, and
 `e7deabe` moves design repair and the slew step after timing repair in
-`flow/scripts/global_route.tcl`, which only groute-5 ran. Paths and power that touch the SRAMs
-rest on the kit's typical-only macro views, so those figures are estimates.
+`flow/scripts/global_route.tcl`, which only groute-5 ran. Paths and power
+that touch the SRAMs rest on the kit's typical-only macro views, so those
+figures are estimates.
 
 The RTL is frozen at `f2ef54c` (specification, section 13). The die outline
 at freeze is 233.712 x 146.070 um, core 229.392 x 141.750 um.
@@ -93,8 +94,9 @@ failed in signoff-1, passed.
 
 Open, each in `signoff/pending` with its figure:
 
-- Routing. Detailed routing stops after its first repair pass so that a
-  sign-off run fits in a session (droute-4, 6,754 router violations, mostly
+- Routing. The recorded route was stopped after its first repair pass
+  (`ROUTE_END_ITER=1`) so that a sign-off run fitted in the session
+  (droute-4, 6,754 router violations, mostly
   M2 end-of-line rules, in the same places as in droute-3: above the data
   row and in the east strip, where the data macros' read and write data meet
   the queue and the fill logic). The LVS shorts (278) and the DRC markers
@@ -111,8 +113,10 @@ Open, each in `signoff/pending` with its figure:
 `make signoff` builds through the ECO stage and a full route, which neither
 sign-off run's database had: both judged a route stopped after its first
 repair pass (`ROUTE_END_ITER=1`) with no ECO, so `make signoff` has not been
-run end to end. The hand-off views were written and checked from the
-signoff-1 database only; they are not committed.
+run end to end. After the pending list was brought to signoff-2's figures,
+a run of the six failing groups alone (`--only`) read OPEN for each; a full
+run with that list has not been made. The hand-off views were written and
+checked from the signoff-1 database only; they are not committed.
 
 Known weaknesses, found by the project's own probes and reading:
 
