@@ -32,7 +32,7 @@ $(eval $(call route_stage,4_1_cts,$(PLACED_ODB),$(SCRIPTS)/cts.tcl,$(VIEWS) $(FL
 $(eval $(call route_stage,4_2_cts_repair,$(FLOW_DIR)/4_1_cts.odb,$(SCRIPTS)/cts_repair.tcl,$(FLOW_SDC) $(SCRIPTS)/clock_fixes.tcl))
 $(eval $(call route_stage,5_1_global_route,$(CTS_ODB),$(SCRIPTS)/global_route.tcl,$(FLOW_SDC) $(SCRIPTS)/slew_fix.tcl))
 $(eval $(call route_stage,5_2_detail_route,$(FLOW_DIR)/5_1_global_route.odb,$(SCRIPTS)/detail_route.tcl))
-$(eval $(call route_stage,5_3_eco,$(ROUTED_ODB),$(SCRIPTS)/eco.tcl,$(FLOW_SDC) $(ROUTED_SPEF) $(SCRIPTS)/clock_fixes.tcl))
+$(eval $(call route_stage,5_3_eco,$(ROUTED_ODB),$(SCRIPTS)/eco.tcl,$(FLOW_SDC) $(ROUTED_SPEF) $(SCRIPTS)/clock_fixes.tcl $(SCRIPTS)/slew_fix.tcl))
 $(eval $(call route_stage,6_final,$(ECO_ODB),$(SCRIPTS)/final.tcl,$(FLOW_SDC)))
 
 # The ECO reads the routed database's own extraction, made in a session of

@@ -46,8 +46,10 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 puts "detail_route: $violations violations"
 
+# The database is written before the check, so that a route that leaves
+# unrouted nets can still be read and repaired from where it stopped.
+write_db $::env(OUT_ODB)
+
 if {![info exists ::env(ROUTE_END_ITER)] && ![design_is_routed]} {
   error "detail_route: the design has unrouted nets"
 }
-
-write_db $::env(OUT_ODB)

@@ -85,6 +85,11 @@ source [file join [file dirname [info script]] clock_fixes.tcl]
 report_corners "clock edits"
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 1
+# Nets over the slew limit that cross the data-macro field get no repeater
+# from repair_design; their drivers are sized up, as at global route, ahead
+# of hold repair, which a faster driver can need.
+set slew_fix_refresh {}
+source [file join [file dirname [info script]] slew_fix.tcl]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 report_corners "repaired"
 

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Sourced by global_route.tcl after repair_design, on global-route
-# parasitics. Nets from the east strip to the logic above the data row run
+# parasitics, and by eco.tcl on the routed database's extraction. Nets from the east strip to the logic above the data row run
 # over the macro field, where repair_design finds no legal place for a
 # repeater, and left 31 load pins over the limit in the first full pass
 # (groute-2). The driver of each net with a load over the limit is sized up
@@ -41,7 +41,9 @@ foreach name $slew_pins {
   set net_name [get_full_name $net]
   if {[dict exists $done $net_name]} continue
   dict set done $net_name 1
-  set db_net [$block findNet $net_name]
+  # Net names hold escaped brackets in the database, so the net is taken
+  # from the timer's object, not looked up by name.
+  set db_net [sta::sta_to_db_net $net]
   set drivers {}
   set loads {}
   foreach iterm [$db_net getITerms] {
@@ -71,5 +73,9 @@ foreach name $slew_pins {
   incr slew_fixed
 }
 
-estimate_parasitics -global_routing
+# Global route estimates the parasitics again from its routes. The ECO
+# keeps the routed database's extraction (it sets $slew_fix_refresh empty):
+# a resized driver leaves the wires as they are.
+if {![info exists slew_fix_refresh]} { set slew_fix_refresh {estimate_parasitics -global_routing} }
+eval $slew_fix_refresh
 puts "slew_fix: $slew_fixed nets changed, [llength [slew_violators]] pins left over the limit"
