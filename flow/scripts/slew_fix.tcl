@@ -55,15 +55,28 @@ foreach name $slew_pins {
   }
   set driver [lindex $drivers 0]
 
-  # The driver is sized up
+  # The driver is sized up: a buffer or inverter to the strongest of its
+  # flavour, any other cell to the strongest variant of its function.
   set cell [get_cells -of_objects [get_pins [$driver getName]]]
   set ref  [get_property $cell ref_name]
-  if {![regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(\w+)$} $ref -> kind drive vt]} {
+  if {[regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(\w+)$} $ref -> kind drive vt]} {
+    lassign [dict get $strongest $kind] target_name target_drive
+    set target ${target_name}_ASAP7_75t_$vt
+  } elseif {[regexp {^([A-Z0-9]+)x(\d+)_ASAP7_75t_(\w+)$} $ref -> kind drive vt]} {
+    # Any other cell, a scan flop too, takes the strongest variant of its
+    # own function and flavour, which has the same pins.
+    set target_drive $drive
+    set target $ref
+    foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
+      if {[regexp "^${kind}x(\\d+)_ASAP7_75t_$vt\$" [get_name $lib_cell] -> size] && $size > $target_drive} {
+        set target_drive $size
+        set target [get_name $lib_cell]
+      }
+    }
+  } else {
     puts "slew_fix: $net_name is driven by $ref, left"
     continue
   }
-  lassign [dict get $strongest $kind] target_name target_drive
-  set target ${target_name}_ASAP7_75t_$vt
   if {$drive >= $target_drive} {
     puts "slew_fix: $net_name is driven by $ref already, left"
     continue
