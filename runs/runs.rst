@@ -36,11 +36,21 @@ groute-4     32      groute       -2.2      -3.5        +13.3     0         -   
 droute-4     32      droute       -         -           -         -         6,754   -           route_third.rst
 signoff-2    32      sign-off     -20.4     -35.9       +2.6      -         6,754   16,555      route_third.rst
 groute-5     32      groute       -2.3      -3.7        +14.1     0         -       -           route_third.rst
+droute-5     32      droute       -         -           -         -         0       -           route_fourth.rst
+signoff-3    32      sign-off     +7.6      0           +2.9      -         0       16,478      route_fourth.rst
+eco-1        32      ECO          +8.1      0           +6.5      -         -       -           route_fourth.rst
+signoff-4    32      sign-off     +7.6      0           +2.9      -         0       16,478      route_fourth.rst
+own-4        32      own scripts  -         -           -         -         -       -           route_fourth.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
 
 The DRC figures are the router's own counts: after the initial pass for
 droute-1 and droute-2, which were stopped, and after the first repair pass
-for droute-3 and droute-4, which were stopped there on purpose. groute-3
+for droute-3 and droute-4, which were stopped there on purpose. droute-5 ran
+to the end. eco-1 was stopped in its router's first pass; its slack is that
+of its repair steps before the router, on droute-5's extraction. groute-3
 was a trial, stopped during its timing repair; its slack is that after
-design repair. The slack of signoff-1 and signoff-2 is the sign-off
-command's, on its own extraction of the droute-3 and droute-4 databases.
+design repair. The slack of signoff-1 to signoff-4 is the sign-off
+command's, on its own extraction of the droute-3, droute-4 and (signoff-3
+and signoff-4) droute-5 databases. The DRC column of signoff-3 and
+signoff-4 is the sign-off command's router count, and their area its cell
+area plus the macros.

@@ -10,7 +10,7 @@ two-entry fill buffer. The block is one flat level, `capelin_uoc`, in ASAP7
 at 850 MHz with eight `fakeram7_64x28` tag macros and six `fakeram_256x128`
 data macros, and a power grid built down from the bump map.
 
-![Routed design of droute-4 (supply mesh and fill hidden)](runs/routed.png)
+![Routed design of droute-5 (supply mesh and fill hidden)](runs/routed.png)
 
 ![Placed design, coloured by unit: queue blue, FTQ red, fill green, tag logic orange, PLRU light orange, macros grey](runs/placement.png)
 
@@ -20,26 +20,32 @@ and the integration notes in `doc/integration.rst`.
 
 ## Targets and results
 
-The block is **not signed off**. The second full sign-off run (signoff-2,
-both modes) ended with SIGNOFF FAIL on a route that had not converged. Figures
-below come from the runs named in the last column (see `runs/runs.rst`).
+The block is **not signed off**. The full sign-off runs on the fully routed
+design (signoff-3, and signoff-4 with the pending list brought to its
+figures, both modes) end with SIGNOFF FAIL on two electrical items: two
+clock pins over the slew limit and 59 slew pins at SS. Setup, hold, port
+skew, routing, LVS, DRC, power and IR drop pass. Figures below come from
+the runs named in the last column (see `runs/runs.rst`).
 
 | Target                                   | Limit                | Measured                              | Run            |
 |------------------------------------------|----------------------|---------------------------------------|----------------|
-| Core clock at SS, 5% OCV, extracted      | 1.176 ns, WNS >= 0   | -20.4 ps, 2 endpoints (fail)          | signoff-2      |
-| Hold at FF, extracted                    | >= 0                 | +2.6 ps                               | signoff-2      |
-| Port registers about the mean clock      | within 58.8 ps       | at most 51.3 ps                       | signoff-2      |
-| Clock-pin slew at TT                     | <= 60 ps             | 82.8 ps on 2 pins (fail)              | signoff-2      |
-| Hit ops per cycle (workload)             | >= 5.99              | 6.00                                  | signoff-2      |
-| Hit latency                              | <= 7 cycles          | 7 (short block), 6 (full line)        | signoff-2      |
-| Decoder pass-through latency             | <= 4 cycles          | 3                                     | signoff-2      |
-| Cells                                    | about 50,000         | 46,008 synthesized, 54,921 routed     | signoff-2      |
-| SLVT share                               | <= 25%               | 1.0%                                  | signoff-2      |
+| Core clock at SS, 5% OCV, extracted      | 1.176 ns, WNS >= 0   | +7.6 ps                               | signoff-3      |
+| Hold at FF, extracted                    | >= 0                 | +2.9 ps                               | signoff-3      |
+| Port registers about the mean clock      | within 58.8 ps       | at most 50.2 ps                       | signoff-3      |
+| Clock-pin slew at TT                     | <= 60 ps             | 85.5 ps on 2 pins (fail)              | signoff-3      |
+| Slew at SS                               | <= 320 ps            | 372 ps, 59 pins over (fail)           | signoff-3      |
+| Hit ops per cycle (workload)             | >= 5.99              | 6.00                                  | signoff-3      |
+| Hit latency                              | <= 7 cycles          | 7 (short block), 6 (full line)        | signoff-3      |
+| Decoder pass-through latency             | <= 4 cycles          | 3                                     | signoff-3      |
+| Cells                                    | about 50,000         | 46,008 synthesized, 54,961 placed     | signoff-3      |
+| SLVT share                               | <= 25%               | 1.0% of 54,961 cells                  | own-4          |
 | Outline                                  | 1.6:1 at 48%         | 233.712 x 146.070 um, 47.97%          | place-6        |
-| Static IR drop per rail (workload power) | <= 2.4%              | 1.51% VDD, 1.75% VSS (estimate)       | signoff-2      |
-| Power, workload at TT                    | none                 | 56.1 mW, 43.5 of it macros (estimate) | signoff-2      |
-| Signal layers                            | M1 to M7             | M2 to M7                              | droute-4       |
-| Router violations                        | 0                    | 6,754 after the first repair pass     | droute-4       |
+| Static IR drop per rail (workload power) | <= 2.4%              | 1.51% VDD, 1.75% VSS (estimate)       | signoff-3      |
+| Power, workload at TT                    | none                 | 56.1 mW, 43.5 of it macros (estimate) | signoff-3      |
+| Signal layers                            | M1 to M7             | M2 to M7                              | droute-5       |
+| Router violations                        | 0                    | 0                                     | droute-5       |
+| LVS (shorts, opens)                      | 0                    | 0 shorts, 0 of 55,789 nets open       | signoff-3      |
+| DRC markers (judged rules)               | 0                    | 0 in 72 of 360 windows                | signoff-3      |
 
 ## Building
 
@@ -66,14 +72,16 @@ of their inputs changes.
 ## Status
 
 Figures are from the RTL of commit `f2ef54c` (frozen), the bench of commit
-`985bd13`, the flow scripts of commit `be3edad` and the runs recorded in
-`runs/` (the third pass is in `runs/route_third.rst`). Two later script
-changes were not used by the recorded runs up to signoff-2: `a712cb5`
-changes the delay-stage count of `flow/scripts/clock_fixes.tcl`, and
-`e7deabe` moves design repair and the slew step after timing repair in
-`flow/scripts/global_route.tcl`, which only groute-5 ran. Paths and power
-that touch the SRAMs rest on the kit's typical-only macro views, so those
-figures are estimates.
+`985bd13` and the runs recorded in `runs/` (the fourth pass is in
+`runs/route_fourth.rst`). The routed design comes from place-6 and cts-4
+(flow scripts of `be3edad`), groute-5 (`flow/scripts/global_route.tcl` of
+`e7deabe`) and droute-5 (`flow/scripts/detail_route.tcl` of `4ce43e4`),
+with `flow/scripts/final.tcl` and `flow/scripts/gds.py` run on it without
+the ECO stage. The delay-stage count of `flow/scripts/clock_fixes.tcl`
+(`a712cb5`) came after cts-4, and the slew step's sizing of cells other
+than buffers and inverters after eco-1 started; no recorded run used
+either. Paths and power that touch the SRAMs rest on the kit's typical-only
+macro views, so those figures are estimates.
 
 The RTL is frozen at `f2ef54c` (specification, section 13). The die outline
 at freeze is 233.712 x 146.070 um, core 229.392 x 141.750 um.
@@ -84,39 +92,38 @@ the two Murphi models; the full RTL at `UOQ_DEPTH` 32; the independent bench
 constraints for both modes; scan (16 chains of 367 and 368 flops, shift
 simulation through every chain of the final netlist); the clock tree with the
 SRAMs on the register tree and the port registers and far sinks fixed on the
-tree; global route with no overflow; a routed database, GDS and two full
-sign-off runs in both modes (signoff-1 and signoff-2, the latter recorded in
-`runs/signoff.csv`). In signoff-2 lock, design, bench, coverage, mutants,
-gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
-power, ir, corners, parasitics, sdc, constrained, exceptions and goals
-passed, hold closed in both modes, and port skew and capacitance, which
-failed in signoff-1, passed.
+tree; global route with no overflow; a detailed route to zero violations
+(droute-5, 3 h 16 min on 14 threads); GDS; and full sign-off runs in both
+modes on it (signoff-3, and signoff-4 with the pending list brought to
+signoff-3's figures, recorded in `runs/signoff.csv`). In signoff-3 setup
+(+7.6 ps at SS), hold (+2.9 ps at FF), port skew, routing, LVS (no short,
+no open), DRC (no marker in the 72 windows that the deck ran), power, IR
+drop and the remaining groups passed, apart from the two items below.
+
+signoff-4 ended `SIGNOFF OPEN` (26 groups passed; clocks and electrical
+open, each under its pending row, and nothing else in the pending list
+stale), so the block is not signed off. The own scripts passed on the same
+netlist and database (own-4): scan shift through all 16 chains, the
+four-state reset check, SLVT share, bump plan and the floorplan check.
 
 Open, each in `signoff/pending` with its figure:
 
-- Routing. The recorded route was stopped after its first repair pass
-  (`ROUTE_END_ITER=1`) so that a sign-off run fitted in the session
-  (droute-4, 6,754 router violations, mostly
-  M2 end-of-line rules, in the same places as in droute-3: above the data
-  row and in the east strip, where the data macros' read and write data meet
-  the queue and the fill logic). The LVS shorts (278) and the DRC markers
-  (229 in 13 rules, in 72 of 360 windows) follow from it. The first two
-  router passes took 1 h 28 min on 14 threads; a full route has not been run.
-- Slack: -20.4 ps setup at SS on two writes into a data macro, whose write
-  data crosses the macro field on a 53.7 fF wire.
-- Clocks: two clock pins of one leaf net in the queue at 82.8 ps at TT
-  against 60, after routing (46.7 ps at the tree stage).
-- Electrical: 104 slew pins at SS (worst 548 ps against 320) on nets that
-  cross the data-macro field and on `u_fill` and `u_deliver` nets that
-  timing repair rerouted after the slew step at global route.
+- Clocks: two clock pins of one leaf net in the queue
+  (`u_uop_queue/g_entry[3].op[23]` and `op[24]`) at 85.5 ps at TT against
+  60, after routing (46.7 ps at the tree stage).
+- Electrical: 59 slew pins at SS (worst 372 ps against 320, on
+  `u_deliver/_1114_/A2`), 29 at TT and 29 at FF, mostly loads of a few
+  `u_uop_queue` nets.
 
-`make signoff` builds through the ECO stage and a full route, which neither
-sign-off run's database had: both judged a route stopped after its first
-repair pass (`ROUTE_END_ITER=1`) with no ECO, so `make signoff` has not been
-run end to end. After the pending list was brought to signoff-2's figures,
-a run of the six failing groups alone (`--only`) read OPEN for each; a full
-run with that list has not been made. The hand-off views were written and
-checked from the signoff-1 database only; they are not committed.
+The ECO stage (`flow/scripts/eco.tcl`) holds a fix for both: on the
+droute-5 database it gave the two clock pins a buffer of their own, and
+design repair and the slew step covered all but four slew pins at its own
+extraction. Its router run (eco-1) then went through the whole block: after
+51 minutes it stood at 90% of its first pass with 1,412 violations, and it
+was stopped so that signoff-4 could run before landing. No ECO database
+exists, and `make signoff`, which builds through the ECO stage, has not been
+run end to end. The hand-off views were written and checked from the
+signoff-1 database only; they are not committed.
 
 Known weaknesses, found by the project's own probes and reading:
 
@@ -152,26 +159,29 @@ Known weaknesses, found by the project's own probes and reading:
 - Placement puts the tag array's valid bits and compare north-west of the tag
   cluster, not in its compare channel.
 - The 12 um data channels hold no rows, so repair cannot buffer a net that
-  crosses the data-macro field. Such nets carry the worst slew misses (548 ps
-  against 320 in signoff-2) and the worst setup path. Sizing up their
-  drivers (`flow/scripts/slew_fix.tcl`) ran before the last timing repair
-  at global route in groute-4, which then left new misses behind it. Design
-  repair and the slew step now run after timing repair; on the cts-4
-  database that left no slew or capacitance miss at global route (groute-5,
-  41 before), but groute-5 has not been routed. A repeater at a
+  crosses the data-macro field. Such nets carried the worst slew misses
+  (548 ps against 320 in signoff-2) and the worst setup path of the
+  unfinished routes. Design repair and the slew step now run after timing
+  repair at global route, which left no slew or capacitance miss there
+  (groute-5); after the full route, sign-off still found 59 slew pins at SS
+  (signoff-3), so the global-route estimate of these nets is optimistic by
+  up to about 50 ps of slew. A repeater at a
   clear corner of such a net's path was tried and crashed both the
   legalizer (built with `insert_buffer`) and the global router's
   incremental update (built in the database); it is not in the flow.
-- The ECO stage has only been tried on the global-route database. Whether
-  its `detailed_route` on a routed database reroutes only the touched nets or
-  the whole block, and how long that takes here, is not known.
+- The ECO stage's `detailed_route` on the routed database (eco-1, 54 nets
+  without wires, ten threads) went through the whole block's initial pass
+  and built up 1,412 violations in the first 90% of it (51 minutes), where
+  the route had none; it was stopped there. The cause of those violations
+  has not been looked into, and no ECO has finished on a routed database.
 - A second `detailed_route` session on the database that `ROUTE_END_ITER`
   leaves does not go on with the repair: a trial on six threads started the
   initial pass again ("Completing 10% with 0 violations" after 5.5 minutes,
   as in a fresh route) and was stopped there. A route must therefore run
-  to the end in one session.
+  to the end in one session; a full one took 3 h 16 min on 14 threads
+  (droute-5).
 - The sign-off DRC ran on 72 of the die's 360 windows; the other windows
-  were not checked in signoff-1 or signoff-2.
+  were not checked in any run up to signoff-4.
 - Hold repair on the built tree stopped with `RSZ-0064` at -29.7 ps after
   1,797 buffers in cts-4 (cts-2 reached +2.4 ps on the same tree structure),
   on scan paths from the clock-gated trees, which reach their flops about
@@ -180,10 +190,12 @@ Known weaknesses, found by the project's own probes and reading:
 - The free site beside each cell at legalization was meant to cut the M2
   end-of-line keep-outs; the router's first pass had as many as before
   (10,938 against 11,361), so it has not shown a gain. It stays in the flow
-  as run for signoff-2.
+  as run for droute-5.
 - A placement density of 0.50 with heavier derating of M2 to M4 at global
   route was tried (place-5, groute-3) and gave 23% more wire and -843 ps
   after design repair; it was stopped and is not in the flow.
 - The recorded runs place-6 to droute-4 were made in a build folder of their
-  own (`FLOW_DIR=build/flow_y`), and the final stage, GDS and sign-off run
-  on droute-4's database by hand, as for signoff-1.
+  own (`FLOW_DIR=build/flow_y`), groute-5 and droute-5 in another, and the
+  final stage, GDS and sign-off runs on each routed database by hand, as for
+  signoff-1. The stamps of `make` do not match these runs (cts-4 predates
+  `a712cb5`), so `make` would rebuild from the tree's repair stage on.
