@@ -20,9 +20,10 @@ and the integration notes in `doc/integration.rst`.
 
 ## Targets and results
 
-The block is **not signed off**. The full sign-off runs on the fully routed
-design (signoff-3, and signoff-4 with the pending list brought to its
-figures, both modes) end with SIGNOFF FAIL on two electrical items: two
+The block is **not signed off**. On the fully routed design, the full
+sign-off run signoff-3 (both modes) ended SIGNOFF FAIL only on rows of the
+pending list that nothing failed any more; signoff-4, with the list brought
+to signoff-3's figures, ended SIGNOFF OPEN on two electrical items: two
 clock pins over the slew limit and 59 slew pins at SS. Setup, hold, port
 skew, routing, LVS, DRC, power and IR drop pass. Figures below come from
 the runs named in the last column (see `runs/runs.rst`).
@@ -116,9 +117,10 @@ Open, each in `signoff/pending` with its figure:
   `u_uop_queue` nets.
 
 The ECO stage (`flow/scripts/eco.tcl`) holds a fix for both: on the
-droute-5 database it gave the two clock pins a buffer of their own, and
-design repair and the slew step covered all but four slew pins at its own
-extraction. Its router run (eco-1) then went through the whole block: after
+droute-5 database it gave the two clock pins a buffer of their own,
+design repair buffered the 22 nets that it found over the slew limit, and
+the slew step left four pins on two nets (an `AND4x1` and a scan flop
+driver, which the step now sizes as well; not run). Its router run (eco-1) then went through the whole block: after
 51 minutes it stood at 90% of its first pass with 1,412 violations, and it
 was stopped so that signoff-4 could run before landing. No ECO database
 exists, and `make signoff`, which builds through the ECO stage, has not been
