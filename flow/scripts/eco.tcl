@@ -83,15 +83,40 @@ source [file join [file dirname [info script]] clock_fixes.tcl]
 # ------------------------------------------------------------------------------
 
 report_corners "clock edits"
-repair_design
+# Macros with 2 um of halo: no repeater can be legalized there.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set b [$inst getBBox]
+    set halo [expr {2 * $dbu}]
+    lappend macro_boxes [list [expr {[$b xMin] - $halo}] [expr {[$b yMin] - $halo}] \
+                            [expr {[$b xMax] + $halo}] [expr {[$b yMax] + $halo}]]
+  }
+}
+proc in_macro {x y boxes} {
+  foreach b $boxes {
+    lassign $b x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+  }
+  return 0
+}
+
+# No repair_design here: it puts repeaters on the straight line of a net,
+# over the data macros too, and the legalizer then moved them up to 57 um off
+# that line into the channels (eco dry run on droute-5: 25 of 50 repeaters
+# moved over 10 um; 32 stood on a macro). The slew step below sizes the
+# drivers and puts repeaters where they can stand.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 1
-# Nets over the slew limit that cross the data-macro field get no repeater
-# from repair_design; their drivers are sized up, as at global route, ahead
-# of hold repair, which a faster driver can need.
+# The slew step runs ahead of hold repair, which a faster driver can need.
+# It aims 10% under sign-off's limit (the Liberty's 320 ps), as the new
+# wires are estimated here and extracted only at sign-off.
+set_max_transition 288 [current_design]
 set slew_fix_refresh {}
+set slew_fix_repeaters 1
 source [file join [file dirname [info script]] slew_fix.tcl]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 report_corners "repaired"
+puts "eco: [llength [slew_violators]] pins over 288 ps after repair"
 
 # ------------------------------------------------------------------------------
 # Legalize and route the changes
@@ -106,11 +131,32 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+set wanted {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED"} { dict set wanted $inst [$inst getLocation] }
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+# A cell that the legalizer moves far from where repair put it no longer
+# splits its wire as repair meant: each one over 10 um is listed.
+dict for {inst xy} $wanted {
+  lassign $xy x0 y0
+  lassign [$inst getLocation] x1 y1
+  set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  if {$moved > 10.0} {
+    puts [format "eco: %s (%s) legalized %.1f um from (%.1f, %.1f)" [$inst getName] \
+      [[$inst getMaster] getName] $moved [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+  }
+}
 check_placement -verbose
+
+# A dry run stops here, before any wire is removed.
+if {[info exists ::env(ECO_DRY_RUN)]} {
+  report_check_types -max_slew -violators
+  exit
+}
 
 # Every net on a new, resized or moved cell loses its wire and is routed again.
 set changed 0
