@@ -33,11 +33,11 @@ $(eval $(call route_stage,4_2_cts_repair,$(FLOW_DIR)/4_1_cts.odb,$(SCRIPTS)/cts_
 $(eval $(call route_stage,5_1_global_route,$(CTS_ODB),$(SCRIPTS)/global_route.tcl,$(FLOW_SDC) $(SCRIPTS)/slew_fix.tcl))
 $(eval $(call route_stage,5_2_detail_route,$(FLOW_DIR)/5_1_global_route.odb,$(SCRIPTS)/detail_route.tcl))
 $(eval $(call route_stage,5_3_eco,$(ROUTED_ODB),$(SCRIPTS)/eco.tcl,$(FLOW_SDC) $(ROUTED_SPEF) $(SCRIPTS)/clock_fixes.tcl $(SCRIPTS)/slew_fix.tcl))
-$(eval $(call route_stage,6_final,$(ECO_ODB),$(SCRIPTS)/final.tcl,$(FLOW_SDC)))
+$(eval $(call route_stage,6_final,$(ECO_ODB),$(SCRIPTS)/final.tcl,$(FLOW_SDC) $(SCRIPTS)/via_res.tcl))
 
 # The ECO reads the routed database's own extraction, made in a session of
 # its own because extraction drops the router's patches.
-$(eval $(call stamp,5_2_extract,$(ROUTED_ODB) $(SCRIPTS)/extract.tcl))
+$(eval $(call stamp,5_2_extract,$(ROUTED_ODB) $(SCRIPTS)/extract.tcl $(SCRIPTS)/via_res.tcl))
 $(ROUTED_SPEF): $(STAMP_DIR)/5_2_extract.sha256
 	IN_ODB=$(ROUTED_ODB) OUT_SPEF=$@ $(OPENROAD) $(SCRIPTS)/extract.tcl > $(LOG_DIR)/5_2_extract.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/5_2_extract.log; exit 1; }

@@ -15,7 +15,7 @@ SIGNOFF_DIR  := build/signoff
 # Abstract, netlists and parasitics
 # ------------------------------------------------------------------------------
 
-$(eval $(call stamp,views_layout,$(VIEWS_ODB) $(SCRIPTS)/views.tcl $(VIEWS),$(VIEWS_DIR)))
+$(eval $(call stamp,views_layout,$(VIEWS_ODB) $(SCRIPTS)/views.tcl $(SCRIPTS)/via_res.tcl $(VIEWS),$(VIEWS_DIR)))
 
 $(VIEWS_DIR)/capelin_uoc.spef: $(STAMP_DIR)/views_layout.sha256
 	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)

@@ -63,6 +63,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $stem.v
 
+source [file join [file dirname [info script]] via_res.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stem.spef

@@ -13,7 +13,6 @@ if {![info exists ::env(CORNER)]} {
   # Database and slow views
   # ----------------------------------------------------------------------------
 
-  # This also sets the kit's via resistances, which the extraction rules lack.
   source [file dirname [info script]]/read_views.tcl
 
   # ----------------------------------------------------------------------------
@@ -51,6 +50,7 @@ if {![info exists ::env(CORNER)]} {
   # ----------------------------------------------------------------------------
 
   # The kit ships one set of extraction rules, so one SPEF serves every corner.
+  source [file join [file dirname [info script]] via_res.tcl]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
