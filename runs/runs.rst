@@ -41,6 +41,10 @@ signoff-3    32      sign-off     +7.6      0           +2.9      -         0   
 eco-1        32      ECO          +8.1      0           +6.5      -         -       -           route_fourth.rst
 signoff-4    32      sign-off     +7.6      0           +2.9      -         0       16,478      route_fourth.rst
 own-4        32      own scripts  -         -           -         -         -       -           route_fourth.rst
+eco-2        32      ECO          +7.8      0           +6.5      -         0       16,580      route_fifth.rst
+signoff-5    32      sign-off     +7.3      0           +6.3      -         0       16,494      route_fifth.rst
+own-5        32      own scripts  -         -           -         -         -       -           route_fifth.rst
+views-2      32      views        -         -           -         -         -       -           route_fifth.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
 
 The DRC figures are the router's own counts: after the initial pass for
@@ -53,4 +57,7 @@ design repair. The slack of signoff-1 to signoff-4 is the sign-off
 command's, on its own extraction of the droute-3, droute-4 and (signoff-3
 and signoff-4) droute-5 databases. The DRC column of signoff-3 and
 signoff-4 is the sign-off command's router count, and their area its cell
-area plus the macros.
+area plus the macros. eco-2 ran to the end; its slack, DRC count and area
+are those of the final stage on its database (extracted, router count,
+design area), and signoff-5's are the sign-off command's, as for
+signoff-3.

@@ -20,33 +20,30 @@ and the integration notes in `doc/integration.rst`.
 
 ## Targets and results
 
-The block is **not signed off**. On the fully routed design, the full
-sign-off run signoff-3 (both modes) ended SIGNOFF FAIL only on rows of the
-pending list that nothing failed any more; signoff-4, with the list brought
-to signoff-3's figures, ended SIGNOFF OPEN on two electrical items: two
-clock pins over the slew limit and 59 slew pins at SS. Setup, hold, port
-skew, routing, LVS, DRC, power and IR drop pass. Figures below come from
-the runs named in the last column (see `runs/runs.rst`).
+The block is **signed off**: the full sign-off run signoff-5, in both modes
+on the routed design after its ECO (eco-2), ended `SIGNOFF PASS` with an
+empty pending list. Figures below come from the runs named in the last
+column (see `runs/runs.rst`).
 
 | Target                                   | Limit                | Measured                              | Run            |
 |------------------------------------------|----------------------|---------------------------------------|----------------|
-| Core clock at SS, 5% OCV, extracted      | 1.176 ns, WNS >= 0   | +7.6 ps                               | signoff-3      |
-| Hold at FF, extracted                    | >= 0                 | +2.9 ps                               | signoff-3      |
-| Port registers about the mean clock      | within 58.8 ps       | at most 50.2 ps                       | signoff-3      |
-| Clock-pin slew at TT                     | <= 60 ps             | 85.5 ps on 2 pins (fail)              | signoff-3      |
-| Slew at SS                               | <= 320 ps            | 372 ps, 59 pins over (fail)           | signoff-3      |
-| Hit ops per cycle (workload)             | >= 5.99              | 6.00                                  | signoff-3      |
-| Hit latency                              | <= 7 cycles          | 7 (short block), 6 (full line)        | signoff-3      |
-| Decoder pass-through latency             | <= 4 cycles          | 3                                     | signoff-3      |
-| Cells                                    | about 50,000         | 46,008 synthesized, 54,961 placed     | signoff-3      |
-| SLVT share                               | <= 25%               | 1.0% of 54,961 cells                  | own-4          |
+| Core clock at SS, 5% OCV, extracted      | 1.176 ns, WNS >= 0   | +7.3 ps                               | signoff-5      |
+| Hold at FF, extracted                    | >= 0                 | +6.3 ps                               | signoff-5      |
+| Port registers about the mean clock      | within 58.8 ps       | at most 41.3 ps                       | signoff-5      |
+| Clock-pin slew at TT                     | <= 60 ps             | 47.9 ps                               | signoff-5      |
+| Slew at SS                               | <= 320 ps            | 301.9 ps                              | signoff-5      |
+| Hit ops per cycle (workload)             | >= 5.99              | 6.00                                  | signoff-5      |
+| Hit latency                              | <= 7 cycles          | 7 (short block), 6 (full line)        | signoff-5      |
+| Decoder pass-through latency             | <= 4 cycles          | 3                                     | signoff-5      |
+| Cells                                    | about 50,000         | 46,008 synthesized, 54,985 placed     | signoff-5      |
+| SLVT share                               | <= 25%               | 1.0% of 54,985 cells                  | own-5          |
 | Outline                                  | 1.6:1 at 48%         | 233.712 x 146.070 um, 47.97%          | place-6        |
-| Static IR drop per rail (workload power) | <= 2.4%              | 1.51% VDD, 1.75% VSS (estimate)       | signoff-3      |
-| Power, workload at TT                    | none                 | 56.1 mW, 43.5 of it macros (estimate) | signoff-3      |
-| Signal layers                            | M1 to M7             | M2 to M7                              | droute-5       |
-| Router violations                        | 0                    | 0                                     | droute-5       |
-| LVS (shorts, opens)                      | 0                    | 0 shorts, 0 of 55,789 nets open       | signoff-3      |
-| DRC markers (judged rules)               | 0                    | 0 in 72 of 360 windows                | signoff-3      |
+| Static IR drop per rail (workload power) | <= 2.4%              | 1.51% VDD, 1.75% VSS (estimate)       | signoff-5      |
+| Power, workload at TT                    | none                 | 56.1 mW, 43.5 of it macros (estimate) | signoff-5      |
+| Signal layers                            | M1 to M7             | M2 to M7                              | eco-2          |
+| Router violations                        | 0                    | 0                                     | eco-2          |
+| LVS (shorts, opens)                      | 0                    | 0 shorts, 0 of 55,813 nets open       | signoff-5      |
+| DRC markers (judged rules)               | 0                    | 0 in 72 of 360 windows                | signoff-5      |
 
 ## Building
 
@@ -73,16 +70,16 @@ of their inputs changes.
 ## Status
 
 Figures are from the RTL of commit `f2ef54c` (frozen), the bench of commit
-`985bd13` and the runs recorded in `runs/` (the fourth pass is in
-`runs/route_fourth.rst`). The routed design comes from place-6 and cts-4
+`985bd13` and the runs recorded in `runs/` (the fifth pass is in
+`runs/route_fifth.rst`). The signed-off design comes from place-6 and cts-4
 (flow scripts of `be3edad`), groute-5 (`flow/scripts/global_route.tcl` of
-`e7deabe`) and droute-5 (`flow/scripts/detail_route.tcl` of `4ce43e4`),
-with `flow/scripts/final.tcl` and `flow/scripts/gds.py` run on it without
-the ECO stage. The delay-stage count of `flow/scripts/clock_fixes.tcl`
-(`a712cb5`) came after cts-4, and the slew step's sizing of cells other
-than buffers and inverters after eco-1 started; no recorded run used
-either. Paths and power that touch the SRAMs rest on the kit's typical-only
-macro views, so those figures are estimates.
+`e7deabe`), droute-5 (`flow/scripts/detail_route.tcl` of `4ce43e4`) and the
+ECO eco-2 on droute-5's database (`flow/scripts/eco.tcl`, `slew_fix.tcl`
+and `extract.tcl` of `998e9d8`), with `flow/scripts/final.tcl` and
+`flow/scripts/gds.py` run on it. The final stage was run again with the
+via resistances of `flow/scripts/via_res.tcl` added; its DEF and netlist
+were identical. The delay-stage count of `flow/scripts/clock_fixes.tcl`
+(`a712cb5`) came after cts-4; eco-2 used it.
 
 The RTL is frozen at `f2ef54c` (specification, section 13). The die outline
 at freeze is 233.712 x 146.070 um, core 229.392 x 141.750 um.
@@ -94,38 +91,27 @@ constraints for both modes; scan (16 chains of 367 and 368 flops, shift
 simulation through every chain of the final netlist); the clock tree with the
 SRAMs on the register tree and the port registers and far sinks fixed on the
 tree; global route with no overflow; a detailed route to zero violations
-(droute-5, 3 h 16 min on 14 threads); GDS; and full sign-off runs in both
-modes on it (signoff-3, and signoff-4 with the pending list brought to
-signoff-3's figures, recorded in `runs/signoff.csv`). In signoff-3 setup
-(+7.6 ps at SS), hold (+2.9 ps at FF), port skew, routing, LVS (no short,
-no open), DRC (no marker in the 72 windows that the deck ran), power, IR
-drop and the remaining groups passed, apart from the two items below.
+(droute-5, 3 h 16 min on 14 threads); an ECO on the routed database that
+gave the two slow clock pins a buffer, sized 45 drivers and put 16
+repeaters on long nets, routed again to zero violations (eco-2, 1 h 52 min
+on 14 threads); GDS; and a full sign-off run in both modes on it
+(signoff-5, `SIGNOFF PASS`, recorded in `runs/signoff.csv`). The own
+scripts passed on the same netlist and database (own-5): scan shift through
+all 16 chains, the four-state reset check, SLVT share, bump plan and the
+floorplan check.
 
-signoff-4 ended `SIGNOFF OPEN` (26 groups passed; clocks and electrical
-open, each under its pending row, and nothing else in the pending list
-stale), so the block is not signed off. The own scripts passed on the same
-netlist and database (own-4): scan shift through all 16 chains, the
-four-state reset check, SLVT share, bump plan and the floorplan check.
+Open:
 
-Open, each in `signoff/pending` with its figure:
-
-- Clocks: two clock pins of one leaf net in the queue
-  (`u_uop_queue/g_entry[3].op[23]` and `op[24]`) at 85.5 ps at TT against
-  60, after routing (46.7 ps at the tree stage).
-- Electrical: 59 slew pins at SS (worst 372 ps against 320, on
-  `u_deliver/_1114_/A2`), 29 at TT and 29 at FF, mostly loads of a few
-  `u_uop_queue` nets.
-
-The ECO stage (`flow/scripts/eco.tcl`) holds a fix for both: on the
-droute-5 database it gave the two clock pins a buffer of their own,
-design repair buffered the 22 nets that it found over the slew limit, and
-the slew step left four pins on two nets (an `AND4x1` and a scan flop
-driver, which the step now sizes as well; not run). Its router run (eco-1) then went through the whole block: after
-51 minutes it stood at 90% of its first pass with 1,412 violations, and it
-was stopped so that signoff-4 could run before landing. No ECO database
-exists, and `make signoff`, which builds through the ECO stage, has not been
-run end to end. The hand-off views were written and checked from the
-signoff-1 database only; they are not committed.
+- `make signoff` has not rebuilt the level end to end. The signed-off
+  database was made by running the flow's scripts stage by stage in build
+  folders of their own, and the stamps of `make` do not match these runs
+  (cts-4 predates `a712cb5`), so `make signoff` would rebuild from the
+  tree's repair stage on, which takes about 6 h 30 min on this machine
+  (detailed route 3 h 16 min, ECO 1 h 52 min).
+- The sign-off DRC ran on 72 of the die's 360 windows; the other windows
+  were checked only as far as the extra draws below say.
+- The hand-off views are not committed; `make views` writes them. They
+  were written and checked from the signed-off database (views-2).
 
 Known weaknesses, found by the project's own probes and reading:
 
@@ -163,27 +149,29 @@ Known weaknesses, found by the project's own probes and reading:
 - The 12 um data channels hold no rows, so repair cannot buffer a net that
   crosses the data-macro field. Such nets carried the worst slew misses
   (548 ps against 320 in signoff-2) and the worst setup path of the
-  unfinished routes. Design repair and the slew step now run after timing
+  unfinished routes. Design repair and the slew step run after timing
   repair at global route, which left no slew or capacitance miss there
   (groute-5); after the full route, sign-off still found 59 slew pins at SS
   (signoff-3), so the global-route estimate of these nets is optimistic by
-  up to about 50 ps of slew. A repeater at a
-  clear corner of such a net's path was tried and crashed both the
-  legalizer (built with `insert_buffer`) and the global router's
-  incremental update (built in the database); it is not in the flow.
-- The ECO stage's `detailed_route` on the routed database (eco-1, 54 nets
-  without wires, ten threads) went through the whole block's initial pass
-  and built up 1,412 violations in the first 90% of it (51 minutes), where
-  the route had none; it was stopped there. The cause of those violations
-  has not been looked into, and no ECO has finished on a routed database.
+  up to about 50 ps of slew. The ECO mends them on the routed database: a
+  repeater at the free corner of such a net's path, placed with
+  `insert_buffer` before legalization, legalized within 5.8 um (eco-2). At
+  global route the same repeater had crashed the legalizer, and built in
+  the database the global router's incremental update; the global-route
+  stage still does not place one.
+- The ECO's `detailed_route` visits every tile of the block in its first
+  pass, even for a few rerouted nets (35 minutes on 14 threads in eco-2),
+  and the new wires left 3,488 violations there that three repair passes
+  removed. An ECO on the routed database therefore costs about 1 h 50 min.
+- The ECO's slew step aims at 288 ps on estimated new wires; signoff-5's
+  worst slew at SS is 301.9 ps, 18 ps under the limit, on
+  `u_data_array/place5210/A`, on a net whose cells the ECO did not change.
 - A second `detailed_route` session on the database that `ROUTE_END_ITER`
   leaves does not go on with the repair: a trial on six threads started the
   initial pass again ("Completing 10% with 0 violations" after 5.5 minutes,
   as in a fresh route) and was stopped there. A route must therefore run
   to the end in one session; a full one took 3 h 16 min on 14 threads
   (droute-5).
-- The sign-off DRC ran on 72 of the die's 360 windows; the other windows
-  were not checked in any run up to signoff-4.
 - Hold repair on the built tree stopped with `RSZ-0064` at -29.7 ps after
   1,797 buffers in cts-4 (cts-2 reached +2.4 ps on the same tree structure),
   on scan paths from the clock-gated trees, which reach their flops about
