@@ -156,7 +156,17 @@ path at FF runs from the input ``dec_op[209]`` to
 ``u_dec_in/beat_op[209]``. The shift mode's setup slack is over 7.3 ns at
 every corner. The deck found no marker in the 72 windows that it ran;
 82,624 markers in 15 rules that stock blocks break too are not judged.
-The DRC figure covers those 72 of the die's 360 windows only.
+The DRC figure of this run covers those 72 of the die's 360 windows only.
+
+Seven more draws of the deck on the same GDS (``signoff run
+signoff/capelin_uoc.toml --only drc --seed N`` for N = 2 to 8, 9 to 11.5
+minutes each) each passed with no marker in the judged rules. Counted from
+the extents of the window clips that the runs wrote
+(``scripts/drc_windows.py``, which exits with an error on a run folder
+without clips), the eight draws together covered 197 distinct windows
+(``DRC WINDOWS 197 distinct in 8 runs``; its keying by extent found 70
+distinct among signoff-5's own 72, so the count may be a few low). The
+other windows of the die have not been checked.
 
 5 Own scripts (own-5)
 =====================
@@ -182,7 +192,23 @@ signal pins in the LEF and in each Liberty; clock to output median 481.1,
 ``fb_data[61]``) have no timing arc, as the RTL does not read them. The
 views are not committed.
 
-7 What the pass showed
+7 ``make signoff`` from a clean clone (make-1, stopped)
+======================================================
+
+``make signoff`` was started on a fresh clone of commit ``0c28e01`` with an
+empty build folder, at low priority beside the CI run and the DRC draws. It
+ran synthesis, floorplan, scan, placement, the clock tree and its repair,
+and global route (1 h 7 min), and was stopped at the start of detailed
+route, before landing, since the route and ECO alone take over five hours.
+Global route reported no overflow (784,702 um) and, at its end, setup
+-7.9 ps (TNS -18.3 ps) at SS and hold +4.2 ps at FF on global-route
+parasitics, with no slew pin left over the limit; groute-5 had -2.3 ps,
+-3.7 ps and +14.1 ps. The tree stage differs from cts-4 (it has the
+delay-stage count of ``a712cb5``), so this is a different route from the
+signed-off one. Its stamps and databases up to global route are kept in
+the clone's build folder, outside the repository.
+
+8 What the pass showed
 ======================
 
 - An ECO on a routed database of this size costs about one first pass of

@@ -45,6 +45,7 @@ eco-2        32      ECO          +7.8      0           +6.5      -         0   
 signoff-5    32      sign-off     +7.3      0           +6.3      -         0       16,494      route_fifth.rst
 own-5        32      own scripts  -         -           -         -         -       -           route_fifth.rst
 views-2      32      views        -         -           -         -         -       -           route_fifth.rst
+make-1       32      groute       -7.9      -18.3       +4.2      0         -       -           route_fifth.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
 
 The DRC figures are the router's own counts: after the initial pass for
@@ -60,4 +61,5 @@ signoff-4 is the sign-off command's router count, and their area its cell
 area plus the macros. eco-2 ran to the end; its slack, DRC count and area
 are those of the final stage on its database (extracted, router count,
 design area), and signoff-5's are the sign-off command's, as for
-signoff-3.
+signoff-3. make-1 is ``make signoff`` from a clean clone, stopped after its
+global route; its figures are that stage's.

@@ -43,7 +43,7 @@ column (see `runs/runs.rst`).
 | Signal layers                            | M1 to M7             | M2 to M7                              | eco-2          |
 | Router violations                        | 0                    | 0                                     | eco-2          |
 | LVS (shorts, opens)                      | 0                    | 0 shorts, 0 of 55,813 nets open       | signoff-5      |
-| DRC markers (judged rules)               | 0                    | 0 in 72 of 360 windows                | signoff-5      |
+| DRC markers (judged rules)               | 0                    | 0 in 72 of 360 windows (about 197 in eight draws) | signoff-5 and seeds 2-8 |
 
 ## Building
 
@@ -105,11 +105,15 @@ Open:
 - `make signoff` has not rebuilt the level end to end. The signed-off
   database was made by running the flow's scripts stage by stage in build
   folders of their own, and the stamps of `make` do not match these runs
-  (cts-4 predates `a712cb5`), so `make signoff` would rebuild from the
-  tree's repair stage on, which takes about 6 h 30 min on this machine
-  (detailed route 3 h 16 min, ECO 1 h 52 min).
-- The sign-off DRC ran on 72 of the die's 360 windows; the other windows
-  were checked only as far as the extra draws below say.
+  (cts-4 predates `a712cb5`). From a clean clone, `make signoff` ran
+  through global route in 1 h 7 min with no overflow, -7.9 ps setup and
+  +4.2 ps hold on global-route parasitics (make-1), and was stopped there
+  before landing: detailed route (3 h 16 min) and the ECO (1 h 52 min) do
+  not fit in what was left of the session. That route would differ from the
+  signed-off one and needs its own sign-off run.
+- The sign-off DRC judges 72 of the die's 360 windows per draw. Eight
+  draws (signoff-5 and seeds 2 to 8) found no marker and covered about 197
+  windows; the other windows have not been checked.
 - The hand-off views are not committed; `make views` writes them. They
   were written and checked from the signed-off database (views-2).
 
