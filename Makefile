@@ -33,7 +33,7 @@ CHECK_FLOORPLAN := $(OPENROAD) -python scripts/check_floorplan.py \
 
 export FLOW_HOME
 
-.PHONY: all synth floorplan place bench early model test lint ci-flow checks clean-flow FORCE
+.PHONY: all synth floorplan place bench early model test lint formal ci-flow checks clean-flow FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -157,6 +157,18 @@ lint:
 
 test:
 	$(PYTHON) -m pytest -q tests
+
+# The negative task must fail, which sby reports as success, so both verdicts
+# are read back from the task folders.
+FORMAL_DIR := build/formal
+
+formal:
+	rm -rf $(FORMAL_DIR)/issue_accept_*
+	@mkdir -p $(FORMAL_DIR)
+	timeout 600 sby -f -j 2 --sequential --prefix $(FORMAL_DIR)/issue_accept formal/issue_accept.sby
+	grep -q '^PASS' $(FORMAL_DIR)/issue_accept_proof/status
+	grep -q '^FAIL' $(FORMAL_DIR)/issue_accept_negative/status
+	grep -q 'failed assertion issue_accept.raise_during_accept at .* step' $(FORMAL_DIR)/issue_accept_negative/logfile.txt
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/3_* $(STAMP_DIR)/3_* $(REPORT_DIR) $(LOG_DIR)/3_*

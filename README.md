@@ -55,13 +55,14 @@ signoff/capelin_uoc.toml` counts as signed off.
 
 | Command            | What it does                                                     |
 |--------------------|------------------------------------------------------------------|
-| `bash .ci/run`     | landing checks: lock, design, bench, coverage, mutants, pytest, lint, four-state check, flow through global placement with the floorplan and scan checks and `signoff run --early` |
+| `bash .ci/run`     | landing checks: lock, design, bench, coverage, mutants, pytest, lint, four-state check, FTQ proof, flow through global placement with the floorplan and scan checks and `signoff run --early` |
 | `make synth`       | ORFS synthesis                                                   |
 | `make place`       | floorplan, power grid, scan replace, placement, scan stitch      |
 | `make route`       | clock tree, repair, global and detailed route, final database    |
 | `make views`       | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, bump plan |
 | `make signoff`     | everything to GDS, then the own scripts and the sign-off command |
 | `make lint`, `make picture` | Verilator lint, and the placement picture in runs/     |
+| `make formal`      | k-induction proof that a data read never meets a miss accept     |
 | `make model`       | the two Murphi models (outside CI)                               |
 
 Stages write to `build/`, each saving a database, and rerun when the content
@@ -128,9 +129,13 @@ Known weaknesses, found by the project's own probes and reading:
   of the paced rename phase in `+test=queue`.
 - Three branches of the FTQ (`rtl/uoc_ftq.sv` lines 177 to 181) are not
   reached. Each needs a data read issued in the cycle in which a miss
-  request is accepted. A k-induction proof with SymbiYosys on `u_deliver`
-  and `u_miss` with free inputs showed that the two never coincide; the
-  proof was run once in a scratch folder and is not in the repository.
+  request is accepted, which cannot happen: `make formal` (in CI) proves by
+  k-induction on the whole block, with every input free, that `read_issue`
+  and `request_accept` are never high together after reset. A second task
+  in the same file proves a false property and must fail. The proof does
+  not show that a hit read is reachable on the whole block, since bounded
+  model checking stops short of a full miss, fill and hit; the bench's hit
+  runs reach it.
 - `u_dec_in` drops a decoder beat in the redirect cycle but not in the cycle
   after it, which the protocol forbids the decoder to use. Only an RTL
   assertion would catch such a beat.
