@@ -106,14 +106,21 @@ proc in_macro {x y boxes} {
 # that line into the channels (eco dry run on droute-5: 25 of 50 repeaters
 # moved over 10 um; 32 stood on a macro). The slew step below sizes the
 # drivers and puts repeaters where they can stand.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 1
-# The slew step runs ahead of hold repair, which a faster driver can need.
-# It aims 10% under sign-off's limit (the Liberty's 320 ps), as the new
-# wires are estimated here and extracted only at sign-off.
+# The slew step runs first, because its stronger drivers load the stage
+# ahead of them: in the dry run on make-2's route, setup repair reached
+# +6.8 ps and the sized drivers then took it back to +0.9 ps. It aims 10%
+# under sign-off's limit (the Liberty's 320 ps), as the new wires are
+# estimated here and extracted only at sign-off.
 set_max_transition 288 [current_design]
 set slew_fix_refresh {}
 set slew_fix_repeaters 1
 source [file join [file dirname [info script]] slew_fix.tcl]
+report_corners "slew"
+
+# Setup is repaired to 5 ps over the target, since eco-2 lost 0.8 ps from
+# here to sign-off on its estimated new wires.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_buffer_percent 1
+report_corners "setup"
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 report_corners "repaired"
 puts "eco: [llength [slew_violators]] pins over 288 ps after repair"
