@@ -46,6 +46,7 @@ signoff-5    32      sign-off     +7.3      0           +6.3      -         0   
 own-5        32      own scripts  -         -           -         -         -       -           route_fifth.rst
 views-2      32      views        -         -           -         -         -       -           route_fifth.rst
 make-1       32      groute       -7.9      -18.3       +4.2      0         -       -           route_fifth.rst
+make-2       32      droute       -14.2     -73.2       +2.9      0         0       -           make_second.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
 
 The DRC figures are the router's own counts: after the initial pass for
@@ -62,4 +63,7 @@ area plus the macros. eco-2 ran to the end; its slack, DRC count and area
 are those of the final stage on its database (extracted, router count,
 design area), and signoff-5's are the sign-off command's, as for
 signoff-3. make-1 is ``make signoff`` from a clean clone, stopped after its
-global route; its figures are that stage's.
+global route; its figures are that stage's. make-2 is the same command from
+a clean clone, stopped at the start of its ECO stage; its slack is that of
+the ECO's reading of the routed database's own extraction, its overflow
+that of its global route and its DRC count the router's.

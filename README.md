@@ -20,10 +20,14 @@ and the integration notes in `doc/integration.rst`.
 
 ## Targets and results
 
-The block is **signed off**: the full sign-off run signoff-5, in both modes
-on the routed design after its ECO (eco-2), ended `SIGNOFF PASS` with an
-empty pending list. Figures below come from the runs named in the last
-column (see `runs/runs.rst`).
+The routed design of the fifth pass passed the sign-off command: the full
+run signoff-5, in both modes on the routed design after its ECO (eco-2),
+ended `SIGNOFF PASS` with an empty pending list. The requirements count a
+block as signed off only when one `make signoff` run from a clean checkout
+gives `SIGNOFF PASS` and the own scripts pass. No such run has completed
+yet (make-2 reached the routed and extracted database, see Status), so the
+block is **not yet signed off**. Figures below come from the runs named in
+the last column (see `runs/runs.rst`).
 
 | Target                                   | Limit                | Measured                              | Run            |
 |------------------------------------------|----------------------|---------------------------------------|----------------|
@@ -72,7 +76,7 @@ of their inputs changes.
 
 Figures are from the RTL of commit `f2ef54c` (frozen), the bench of commit
 `985bd13` and the runs recorded in `runs/` (the fifth pass is in
-`runs/route_fifth.rst`). The signed-off design comes from place-6 and cts-4
+`runs/route_fifth.rst`). The design of signoff-5 comes from place-6 and cts-4
 (flow scripts of `be3edad`), groute-5 (`flow/scripts/global_route.tcl` of
 `e7deabe`), droute-5 (`flow/scripts/detail_route.tcl` of `4ce43e4`) and the
 ECO eco-2 on droute-5's database (`flow/scripts/eco.tcl`, `slew_fix.tcl`
@@ -99,24 +103,29 @@ on 14 threads); GDS; and a full sign-off run in both modes on it
 (signoff-5, `SIGNOFF PASS`, recorded in `runs/signoff.csv`). The own
 scripts passed on the same netlist and database (own-5): scan shift through
 all 16 chains, the four-state reset check, SLVT share, bump plan and the
-floorplan check.
+floorplan check. `make formal` (in CI) proves by k-induction that a data
+read is never issued in the cycle in which a miss request is accepted.
 
 Open:
 
-- `make signoff` has not rebuilt the level end to end. The signed-off
-  database was made by running the flow's scripts stage by stage in build
-  folders of their own, and the stamps of `make` do not match these runs
-  (cts-4 predates `a712cb5`). From a clean clone, `make signoff` ran
-  through global route in 1 h 7 min with no overflow, -7.9 ps setup and
-  +4.2 ps hold on global-route parasitics (make-1), and was stopped there
-  before landing: detailed route (3 h 16 min) and the ECO (1 h 52 min) do
-  not fit in what was left of the session. That route would differ from the
-  signed-off one and needs its own sign-off run.
+- `make signoff` has not rebuilt the level end to end, so the block is not
+  signed off. The databases and GDS of eco-2 and signoff-5 were not kept
+  (build results are not committed). From a clean clone of `b60eeb1`,
+  `make signoff` (make-2, `runs/make_second.rst`) ran synthesis to detailed
+  route in 4 h 5 min on 14 threads: no overflow, 0 router violations, and
+  on its own extraction setup -14.2 ps at SS and hold +2.9 ps at FF. It
+  was stopped at the start of its ECO stage before landing, since the ECO
+  and the sign-off steps take about 2 h 35 min more. Dry runs of the ECO
+  on that database reach +6.8 ps setup and +6.3 ps hold with no pin over
+  288 ps, after the slew step was moved ahead of setup repair
+  (`fcc7c5f`); these are estimates until the ECO has rerouted and the
+  sign-off command has run. The whole of `make signoff` takes about seven
+  hours on 14 threads.
 - The sign-off DRC judges 72 of the die's 360 windows per draw. Eight
   draws (signoff-5 and seeds 2 to 8) found no marker and covered about 197
   windows; the other windows have not been checked.
 - The hand-off views are not committed; `make views` writes them. They
-  were written and checked from the signed-off database (views-2).
+  were written and checked from signoff-5's database (views-2).
 
 Known weaknesses, found by the project's own probes and reading:
 
