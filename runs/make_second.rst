@@ -88,7 +88,29 @@ three buffers. 77 cells were new or resized, and one repeater
 placed. eco-2 had lost 0.8 ps of setup from this point to sign-off on its
 estimated new wires, so the margin of 5 ps stays.
 
-4 What was not run
+4 Sign-off reading before the ECO (pre-2)
+=========================================
+
+``signoff run --only slack,clocks,electrical`` was run on make-2's routed
+database (in a scratch copy of the tree, with that database as
+``6_final.odb``) to compare the command's extraction with the ECO's. Its
+lines::
+
+   FAIL  slack        35 of 36 items passed, 316 s
+           fail setup/func/SS: -0.014181 ns (at least 0), u_flush/reset_sample$_DFF_P_/QN to u_uop_queue/g_entry[25].u_clock_gate/u_icg/ENA; 15 of 12928 endpoints miss, by 0.0732 ns in all
+   FAIL  electrical   7 of 13 items passed, 315 s
+           fail slew/func/SS: 74 pins over; worst u_fill/g_entry[0].g_lane[4].u_gate/u_icg/ENA 0.3671 ns (at most 0.32), u_deliver/_0764_/A2 0.364 ns (at most 0.32)
+   PASS  clocks       10 of 10 items passed, 933 s
+
+Setup at SS, the failing endpoint count and the TNS equal the ECO's reading
+to the picosecond, and hold at FF is +2.9 ps in both. Port registers lie
+within 41.4 ps of the mean clock and the clock-pin slew at TT is 49.9 ps,
+so the route needs no clock edit for the limits. The worst paths run from
+the synchronized reset to the enables of the queue entries' clock gates.
+The slew misses (74 pins at SS, up to 367 ps) are those that the ECO's
+slew step finds at its 288 ps aim.
+
+5 What was not run
 ==================
 
 ``make signoff`` was stopped when the ECO stage began, since the ECO (about
