@@ -113,9 +113,11 @@ Open:
   (build results are not committed). From a clean clone of `b60eeb1`,
   `make signoff` (make-2, `runs/make_second.rst`) ran synthesis to detailed
   route in 4 h 5 min on 14 threads: no overflow, 0 router violations, and
-  on its own extraction setup -14.2 ps at SS and hold +2.9 ps at FF. It
-  was stopped at the start of its ECO stage before landing, since the ECO
-  and the sign-off steps take about 2 h 35 min more. Dry runs of the ECO
+  on its own extraction setup -14.2 ps at SS and hold +2.9 ps at FF, which
+  the sign-off command read as well (pre-2, with 74 slew pins over the
+  limit at SS and the clock checks passed). It was stopped at the start
+  of its ECO stage before landing, since the ECO and the sign-off steps
+  take about 2 h 35 min more. Dry runs of the ECO
   on that database reach +6.8 ps setup and +6.3 ps hold with no pin over
   288 ps, after the slew step was moved ahead of setup repair
   (`fcc7c5f`); these are estimates until the ECO has rerouted and the
