@@ -110,6 +110,21 @@ the synchronized reset to the enables of the queue entries' clock gates.
 The slew misses (74 pins at SS, up to 367 ps) are those that the ECO's
 slew step finds at its 288 ps aim.
 
+The layout groups were then run on a final database and GDS made from the
+same routed database with ``flow/scripts/final.tcl`` and
+``flow/scripts/gds.py`` (in the scratch copy, 4.5 minutes), with
+``signoff run --only routing,drc,lvs -j 13`` (17.5 minutes)::
+
+   PASS  lvs          7 of 7 items passed, 337 s
+   PASS  routing      5 of 5 items passed, 958 s
+   PASS  drc          3 of 3 items passed, 1050 s
+           note: the deck ran on 72 of the die's 360 windows; --seed draws others
+
+LVS found 0 shorts and 0 of 55,903 nets open, the router check 0
+violations, and the deck no marker in the judged rules of its default
+draw. The ECO reroutes about 140 of these nets, so these groups must run
+again on its database.
+
 5 What was not run
 ==================
 

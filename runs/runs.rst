@@ -47,7 +47,7 @@ own-5        32      own scripts  -         -           -         -         -   
 views-2      32      views        -         -           -         -         -       -           route_fifth.rst
 make-1       32      groute       -7.9      -18.3       +4.2      0         -       -           route_fifth.rst
 make-2       32      droute       -14.2     -73.2       +2.9      0         0       -           make_second.rst
-pre-2        32      sign-off     -14.2     -73.2       +2.9      -         -       -           make_second.rst
+pre-2        32      sign-off     -14.2     -73.2       +2.9      -         0       -           make_second.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
 
 The DRC figures are the router's own counts: after the initial pass for
@@ -68,5 +68,6 @@ global route; its figures are that stage's. make-2 is the same command from
 a clean clone, stopped at the start of its ECO stage; its slack is that of
 the ECO's reading of the routed database's own extraction, its overflow
 that of its global route and its DRC count the router's. pre-2 is the
-sign-off command's slack, clocks and electrical groups on make-2's routed
-database before its ECO.
+sign-off command's slack, clocks, electrical, routing, DRC and LVS groups
+on make-2's routed database before its ECO; its DRC column is the router
+check's count.

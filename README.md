@@ -115,7 +115,8 @@ Open:
   route in 4 h 5 min on 14 threads: no overflow, 0 router violations, and
   on its own extraction setup -14.2 ps at SS and hold +2.9 ps at FF, which
   the sign-off command read as well (pre-2, with 74 slew pins over the
-  limit at SS and the clock checks passed). It was stopped at the start
+  limit at SS and the clock checks passed; routing, DRC in the default
+  draw and LVS passed on a GDS of it). It was stopped at the start
   of its ECO stage before landing, since the ECO and the sign-off steps
   take about 2 h 35 min more. Dry runs of the ECO
   on that database reach +6.8 ps setup and +6.3 ps hold with no pin over
