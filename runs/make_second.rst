@@ -4,8 +4,11 @@ Run make-2: make signoff from a clean clone
 
 This record covers ``make signoff`` run from a fresh clone of commit
 ``b60eeb1`` with an empty build folder, on fourteen threads
-(``make signoff THREADS=14``), and the dry runs of the ECO on its routed
-database. The databases of eco-2 and signoff-5 were not kept, since build
+(``make signoff THREADS=14``), the dry runs of the ECO on its routed
+database, and the same command run again in that clone after it was
+brought to commit ``fb90f9a``, which went on from the ECO stage (eco-3)
+through the final database, GDS, own scripts, views and the full sign-off
+run (signoff-6, own-6, views-3). The databases of eco-2 and signoff-5 were not kept, since build
 results are not committed, so this run is the only source of a database in
 this pass. Flow timing is from each stage's own report (flow SDC), at the
 slow corner for setup and the fast corner for hold.
@@ -23,8 +26,21 @@ clock tree and repair       10 min      setup -3.0 ps (TNS -7.0), hold -30.1 ps
 global route and repair     29 min      no overflow, setup -7.9 ps, hold +4.2 ps
 detailed route              3 h 6 min   0 violations
 extraction                  1 min       55,901 nets
-ECO                         stopped     at its start, before landing
+ECO (second session)        3 h 7 min   setup +1.2 ps, hold +5.6 ps, 0 violations
+final, clock reports, GDS   7 min       final database, SPEF, netlist, DEF, GDS
+own scripts                 2 min       scan shift, four-state, SLVT, bumps, floorplan
+hand-off views              6 min       views of the three corners, checked
+sign-off command            19 min      ``SIGNOFF PASS``, 28 groups passed
 ==========================  ==========  ===========================================
+
+The first session ran to extraction (4 h 6 min) and was stopped at the
+start of the ECO stage before landing. In the second session the clone was
+updated to ``fb90f9a``, whose only change to a flow input was
+``flow/scripts/eco.tcl`` (``fcc7c5f``). ``make build/flow/5_2_detail_route.spef``
+then did nothing, since every earlier stamp held the same hashes, and
+``make signoff`` went on from the ECO. The stages before the ECO ran once,
+from ``b60eeb1``'s files, which equal ``fb90f9a``'s for them. The run took
+7 h 49 min of machine time in all.
 
 The tree stage ended with the figures of cts-4 (-3.0 ps, -7.0 ps and
 -30.1 ps after hold repair stopped with ``RSZ-0064``), although its script
@@ -125,15 +141,101 @@ violations, and the deck no marker in the judged rules of its default
 draw. The ECO reroutes about 140 of these nets, so these groups must run
 again on its database.
 
-5 What was not run
-==================
+5 ECO on the route (eco-3)
+==========================
 
-``make signoff`` was stopped when the ECO stage began, since the ECO (about
-1 h 50 min on eco-2's count) and the final stage, GDS, views, own scripts
-and sign-off run (about 45 minutes) did not fit before landing. No ECO
-database, GDS or sign-off result of make-2 exists. The clone's build folder
-keeps the stamps and databases up to extraction, outside the repository.
-The change to ``flow/scripts/eco.tcl`` alters only the ECO stage's stamp,
-so ``make signoff`` in a clone of the landed commit goes on from the ECO
-when that folder is present. Without it, the whole run takes about seven
-hours on 14 threads.
+The ECO stage (``flow/scripts/eco.tcl`` of ``fcc7c5f``) made the changes
+of its last dry run: 182 pins over 288 ps, 51 drivers sized and 16
+repeaters, six resizes of setup repair and three hold buffers; 77 cells new,
+resized or moved and 163 nets to route again. Its lines::
+
+   repaired         setup WC     6.8 TNS       0.0   hold BC     6.3 TNS      0.0   hold WC    22.9 ps
+   eco: 0 pins over 288 ps after repair
+   eco: u_data_array/place5036 (BUFx24_ASAP7_75t_L) legalized 10.0 um from (229.8, 27.0)
+   eco: 77 cells new, resized or moved, 163 nets to route again
+
+The router took 3 h 5 min on 14 threads (eco-2 took 1 h 52 min for 141
+nets), in these passes:
+
+=====  ===========  ==========  ================
+Pass   Violations   Elapsed     Kind
+=====  ===========  ==========  ================
+0      3,542        0:36:30     initial
+1      715          0:44:12     optimization
+2      664          0:16:45     optimization
+3      27           0:23:24     optimization
+4      6            0:25:41     guides tiles
+5      6            0:22:11     guides tiles
+6      0            0:16:22     stubborn tiles
+=====  ===========  ==========  ================
+
+Passes 4 and 5 spent most of their time on one worker (the log stood at
+70% of pass 4 for 16 minutes with one core busy). The route ends with
+672,396 um of wire and 722,918 vias. On the final stage's extraction
+(``6_final.log``)::
+
+   setup_wns_WC_ps               1.2
+   setup_tns_WC_ps               0.0
+   hold_wns_BC_ps                5.6
+   hold_tns_BC_ps                0.0
+   hold_wns_WC_ps               24.6
+   design_area_um2             16563
+
+The routed wires cost 5.6 ps of the 6.8 ps that the ECO had estimated
+before routing (eco-2 lost 0.8 ps), so the 5 ps margin of setup repair was
+used almost in full.
+
+6 Sign-off (signoff-6), own scripts (own-6) and views (views-3)
+===============================================================
+
+``make signoff`` then ran the own scripts, the hand-off views and
+``signoff run signoff/capelin_uoc.toml -j 14`` on the final database and
+GDS. Every step passed::
+
+   signoff: SIGNOFF PASS capelin_uoc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff: every step passed
+
+The lock group is not applicable in the clone, which lies outside the
+project's folder tree; in the project's own checkout
+``signoff run signoff/capelin_uoc.toml --only lock`` passed on
+``fb90f9a`` (2 of 2 items). Sign-off's items of note:
+
+====================================  ==============================================================
+Item                                  Reading
+====================================  ==============================================================
+setup/func/SS                         +1.2 ps, u_flush/reset_sample to u_uop_queue g_entry[27] ICG
+hold/func/FF                          +5.6 ps, a scan path within ``u_fill``
+port_skew/func/SS/clk                 40.8 ps (at most 58.8), 0 of 1,726 port registers over
+slew/func/TT (clock pins)             45.1 ps (at most 60), 0 of 5,881 pins over
+slew/func/SS                          0 pins over; worst u_data_array/_0983_/B 319.4 ps (at most 320)
+drop/VDD, drop/VSS                    1.51%, 1.75% (at most 2.4%)
+power (workload, TT)                  56.01 mW
+LVS                                   0 shorts, 0 of 55,923 nets open, 0 of 810 ports unlabelled
+routing                               0 violations, 0 nets above M7
+DRC deck                              0 markers in the judged rules, 72 of 360 windows
+cells                                 55,095 (SLVT 0.9%), 46,008 synthesized
+====================================  ==============================================================
+
+The own scripts passed on the same netlist and database: scan shift through
+all 16 chains (367 and 368 flops, 14 macro enables low while shifting), the
+four-state reset check, SLVT share 0.9% of 55,095 cells, the bump plan and
+the floorplan check. The hand-off views of the three corners were written
+and checked (``make views``). ``runs/signoff_paths.txt`` is the worst path
+excerpt of signoff-6, and ``runs/routed.png`` the final stage's picture of
+eco-3, reduced to 700 pixels and 64 colours.
+
+``runs/signoff.csv`` was then written by a second full run on the same
+database and GDS in the clone (signoff-7, ``signoff run
+signoff/capelin_uoc.toml --record -j 7``, 34 minutes), which read the same
+figures and ended ``SIGNOFF PASS`` with 27 groups passed, the record check
+not applicable while it writes the file::
+
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS capelin_uoc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Two margins are thin. Setup at SS is +1.2 ps, on the path from the
+synchronized reset to the queue entries' clock-gate enables, which has
+been the worst path since pre-2. The worst signal slew at SS is 319.4 ps
+against 320 ps, on a pin in ``u_data_array`` that the ECO's 288 ps aim had
+met on estimated wires. Both pass; a change to the flow or the RTL that
+moves the route can take them over.

@@ -48,6 +48,11 @@ views-2      32      views        -         -           -         -         -   
 make-1       32      groute       -7.9      -18.3       +4.2      0         -       -           route_fifth.rst
 make-2       32      droute       -14.2     -73.2       +2.9      0         0       -           make_second.rst
 pre-2        32      sign-off     -14.2     -73.2       +2.9      -         0       -           make_second.rst
+eco-3        32      ECO          +1.2      0           +5.6      -         0       16,563      make_second.rst
+signoff-6    32      sign-off     +1.2      0           +5.6      -         0       16,477      make_second.rst
+own-6        32      own scripts  -         -           -         -         -       -           make_second.rst
+views-3      32      views        -         -           -         -         -       -           make_second.rst
+signoff-7    32      sign-off     +1.2      0           +5.6      -         0       16,477      make_second.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
 
 The DRC figures are the router's own counts: after the initial pass for
@@ -70,4 +75,10 @@ the ECO's reading of the routed database's own extraction, its overflow
 that of its global route and its DRC count the router's. pre-2 is the
 sign-off command's slack, clocks, electrical, routing, DRC and LVS groups
 on make-2's routed database before its ECO; its DRC column is the router
-check's count.
+check's count. eco-3 is make-2's ECO stage, run in a second session from the same
+clone and build folder; its figures are those of the final stage on its
+database. signoff-6 is the sign-off command's full run within the same
+``make signoff``, with the cell area plus the macros as for signoff-5, and
+own-6 and views-3 are that command's own scripts and hand-off views.
+signoff-7 is a second full run of the sign-off command on the same
+database with ``--record``, which wrote ``runs/signoff.csv``.

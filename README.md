@@ -10,7 +10,7 @@ two-entry fill buffer. The block is one flat level, `capelin_uoc`, in ASAP7
 at 850 MHz with eight `fakeram7_64x28` tag macros and six `fakeram_256x128`
 data macros, and a power grid built down from the bump map.
 
-![Routed design of droute-5 (supply mesh and fill hidden)](runs/routed.png)
+![Routed design of eco-3, the ECO of make-2 (supply mesh and fill hidden)](runs/routed.png)
 
 ![Placed design, coloured by unit: queue blue, FTQ red, fill green, tag logic orange, PLRU light orange, macros grey](runs/placement.png)
 
@@ -20,34 +20,39 @@ and the integration notes in `doc/integration.rst`.
 
 ## Targets and results
 
-The routed design of the fifth pass passed the sign-off command: the full
-run signoff-5, in both modes on the routed design after its ECO (eco-2),
-ended `SIGNOFF PASS` with an empty pending list. The requirements count a
-block as signed off only when one `make signoff` run from a clean checkout
-gives `SIGNOFF PASS` and the own scripts pass. No such run has completed
-yet (make-2 reached the routed and extracted database, see Status), so the
-block is **not yet signed off**. Figures below come from the runs named in
-the last column (see `runs/runs.rst`).
+The block is signed off. `make signoff` from a clean clone (make-2,
+`runs/make_second.rst`) rebuilt the level from synthesis to GDS, ECO
+included, ran the own scripts and ended with the sign-off command's full
+run in both modes (signoff-6): `SIGNOFF PASS`, 28 groups passed, with an
+empty pending list, and every own script passed (own-6). make-2 ran in one
+clone and build folder over two sessions: synthesis to extraction from
+commit `b60eeb1`, then, after the clone was brought to `fb90f9a`, the ECO
+onward. Between the two commits only the ECO script changed among the
+flow's inputs, so the content stamps kept the earlier stages, and they ran
+once. The lock group is not applicable in the clone, which lies outside
+the project's tree, and passed in the project's checkout of `fb90f9a`.
+Figures below come from the runs named in the last column (see
+`runs/runs.rst`).
 
 | Target                                   | Limit                | Measured                              | Run            |
 |------------------------------------------|----------------------|---------------------------------------|----------------|
-| Core clock at SS, 5% OCV, extracted      | 1.176 ns, WNS >= 0   | +7.3 ps                               | signoff-5      |
-| Hold at FF, extracted                    | >= 0                 | +6.3 ps                               | signoff-5      |
-| Port registers about the mean clock      | within 58.8 ps       | at most 41.3 ps                       | signoff-5      |
-| Clock-pin slew at TT                     | <= 60 ps             | 47.9 ps                               | signoff-5      |
-| Slew at SS                               | <= 320 ps            | 301.9 ps                              | signoff-5      |
-| Hit ops per cycle (workload)             | >= 5.99              | 6.00                                  | signoff-5      |
-| Hit latency                              | <= 7 cycles          | 7 (short block), 6 (full line)        | signoff-5      |
-| Decoder pass-through latency             | <= 4 cycles          | 3                                     | signoff-5      |
-| Cells                                    | about 50,000         | 46,008 synthesized, 54,985 placed     | signoff-5      |
-| SLVT share                               | <= 25%               | 1.0% of 54,985 cells                  | own-5          |
-| Outline                                  | 1.6:1 at 48%         | 233.712 x 146.070 um, 47.97%          | place-6        |
-| Static IR drop per rail (workload power) | <= 2.4%              | 1.51% VDD, 1.75% VSS (estimate)       | signoff-5      |
-| Power, workload at TT                    | none                 | 56.1 mW, 43.5 of it macros (estimate) | signoff-5      |
-| Signal layers                            | M1 to M7             | M2 to M7                              | eco-2          |
-| Router violations                        | 0                    | 0                                     | eco-2          |
-| LVS (shorts, opens)                      | 0                    | 0 shorts, 0 of 55,813 nets open       | signoff-5      |
-| DRC markers (judged rules)               | 0                    | 0 in 72 of 360 windows (about 197 in eight draws) | signoff-5 and seeds 2-8 |
+| Core clock at SS, 5% OCV, extracted      | 1.176 ns, WNS >= 0   | +1.2 ps                               | signoff-6      |
+| Hold at FF, extracted                    | >= 0                 | +5.6 ps                               | signoff-6      |
+| Port registers about the mean clock      | within 58.8 ps       | at most 40.8 ps                       | signoff-6      |
+| Clock-pin slew at TT                     | <= 60 ps             | 45.1 ps                               | signoff-6      |
+| Slew at SS                               | <= 320 ps            | 319.4 ps                              | signoff-6      |
+| Hit ops per cycle (workload)             | >= 5.99              | 6.00                                  | signoff-6      |
+| Hit latency                              | <= 7 cycles          | 7 (short block), 6 (full line)        | signoff-6      |
+| Decoder pass-through latency             | <= 4 cycles          | 3                                     | signoff-6      |
+| Cells                                    | about 50,000         | 46,008 synthesized, 55,095 placed     | signoff-6      |
+| SLVT share                               | <= 25%               | 0.9% of 55,095 cells                  | own-6          |
+| Outline                                  | 1.6:1 at 48%         | 233.712 x 146.070 um, 47.97%          | own-6          |
+| Static IR drop per rail (workload power) | <= 2.4%              | 1.51% VDD, 1.75% VSS (estimate)       | signoff-6      |
+| Power, workload at TT                    | none                 | 56.0 mW, 43.5 of it macros (estimate) | signoff-6      |
+| Signal layers                            | M1 to M7             | M2 to M7                              | signoff-6      |
+| Router violations                        | 0                    | 0                                     | eco-3          |
+| LVS (shorts, opens)                      | 0                    | 0 shorts, 0 of 55,923 nets open       | signoff-6      |
+| DRC markers (judged rules)               | 0                    | 0 in 72 of 360 windows                | signoff-6      |
 
 ## Building
 
@@ -75,16 +80,12 @@ of their inputs changes.
 ## Status
 
 Figures are from the RTL of commit `f2ef54c` (frozen), the bench of commit
-`985bd13` and the runs recorded in `runs/` (the fifth pass is in
-`runs/route_fifth.rst`). The design of signoff-5 comes from place-6 and cts-4
-(flow scripts of `be3edad`), groute-5 (`flow/scripts/global_route.tcl` of
-`e7deabe`), droute-5 (`flow/scripts/detail_route.tcl` of `4ce43e4`) and the
-ECO eco-2 on droute-5's database (`flow/scripts/eco.tcl`, `slew_fix.tcl`
-and `extract.tcl` of `998e9d8`), with `flow/scripts/final.tcl` and
-`flow/scripts/gds.py` run on it. The final stage was run again with the
-via resistances of `flow/scripts/via_res.tcl` added; its DEF and netlist
-were identical. The delay-stage count of `flow/scripts/clock_fixes.tcl`
-(`a712cb5`) came after cts-4; eco-2 used it.
+`985bd13` and the runs recorded in `runs/`. The signed-off design is
+make-2's (`runs/make_second.rst`): synthesis, floorplan, placement, clock
+tree, global and detailed route and extraction from the flow of
+`b60eeb1`, and the ECO eco-3 (`flow/scripts/eco.tcl` of `fcc7c5f`), final
+stage, GDS, own scripts, views and sign-off run from `fb90f9a`. The
+commits after `fb90f9a` change only `runs/` and this file.
 
 The RTL is frozen at `f2ef54c` (specification, section 13). The die outline
 at freeze is 233.712 x 146.070 um, core 229.392 x 141.750 um.
@@ -95,40 +96,29 @@ the two Murphi models; the full RTL at `UOQ_DEPTH` 32; the independent bench
 constraints for both modes; scan (16 chains of 367 and 368 flops, shift
 simulation through every chain of the final netlist); the clock tree with the
 SRAMs on the register tree and the port registers and far sinks fixed on the
-tree; global route with no overflow; a detailed route to zero violations
-(droute-5, 3 h 16 min on 14 threads); an ECO on the routed database that
-gave the two slow clock pins a buffer, sized 45 drivers and put 16
-repeaters on long nets, routed again to zero violations (eco-2, 1 h 52 min
-on 14 threads); GDS; and a full sign-off run in both modes on it
-(signoff-5, `SIGNOFF PASS`, recorded in `runs/signoff.csv`). The own
-scripts passed on the same netlist and database (own-5): scan shift through
-all 16 chains, the four-state reset check, SLVT share, bump plan and the
-floorplan check. `make formal` (in CI) proves by k-induction that a data
-read is never issued in the cycle in which a miss request is accepted.
+tree; global route with no overflow; a detailed route to zero violations;
+an ECO on the routed database that sizes drivers, puts repeaters on long
+nets, repairs setup and hold and routes again to zero violations; GDS; the
+hand-off view targets; and `make signoff` from a clean clone through to
+`SIGNOFF PASS` in both modes with every own script passed (make-2:
+signoff-6 and own-6, recorded in `runs/signoff.csv`). `make formal` (in
+CI) proves by k-induction that a data read is never issued in the cycle in
+which a miss request is accepted. The earlier full pass (eco-2 and
+signoff-5, `runs/route_fifth.rst`) also ended `SIGNOFF PASS`; its
+databases were not kept.
 
 Open:
 
-- `make signoff` has not rebuilt the level end to end, so the block is not
-  signed off. The databases and GDS of eco-2 and signoff-5 were not kept
-  (build results are not committed). From a clean clone of `b60eeb1`,
-  `make signoff` (make-2, `runs/make_second.rst`) ran synthesis to detailed
-  route in 4 h 5 min on 14 threads: no overflow, 0 router violations, and
-  on its own extraction setup -14.2 ps at SS and hold +2.9 ps at FF, which
-  the sign-off command read as well (pre-2, with 74 slew pins over the
-  limit at SS and the clock checks passed; routing, DRC in the default
-  draw and LVS passed on a GDS of it). It was stopped at the start
-  of its ECO stage before landing, since the ECO and the sign-off steps
-  take about 2 h 35 min more. Dry runs of the ECO
-  on that database reach +6.8 ps setup and +6.3 ps hold with no pin over
-  288 ps, after the slew step was moved ahead of setup repair
-  (`fcc7c5f`); these are estimates until the ECO has rerouted and the
-  sign-off command has run. The whole of `make signoff` takes about seven
-  hours on 14 threads.
-- The sign-off DRC judges 72 of the die's 360 windows per draw. Eight
-  draws (signoff-5 and seeds 2 to 8) found no marker and covered about 197
-  windows; the other windows have not been checked.
+- The sign-off DRC judges 72 of the die's 360 windows per draw. On
+  make-2's GDS the default draw of signoff-6 found no marker in the judged
+  rules; further draws are listed in `runs/make_second.rst`. The other
+  windows have not been checked.
 - The hand-off views are not committed; `make views` writes them. They
-  were written and checked from signoff-5's database (views-2).
+  were written and checked from make-2's database (views-3).
+- A whole `make signoff` takes about 7 h 50 min on 14 threads (make-2),
+  more than one working session; make-2 ran over two, resumed by the
+  content stamps. Its detailed route (3 h 6 min) and the ECO's reroute
+  (3 h 5 min) are most of it.
 
 Known weaknesses, found by the project's own probes and reading:
 
@@ -181,12 +171,21 @@ Known weaknesses, found by the project's own probes and reading:
   the database the global router's incremental update; the global-route
   stage still does not place one.
 - The ECO's `detailed_route` visits every tile of the block in its first
-  pass, even for a few rerouted nets (35 minutes on 14 threads in eco-2),
-  and the new wires left 3,488 violations there that three repair passes
-  removed. An ECO on the routed database therefore costs about 1 h 50 min.
-- The ECO's slew step aims at 288 ps on estimated new wires; signoff-5's
-  worst slew at SS is 301.9 ps, 18 ps under the limit, on
-  `u_data_array/place5210/A`, on a net whose cells the ECO did not change.
+  pass, even for a few rerouted nets (35 minutes on 14 threads in eco-2,
+  36 minutes in eco-3), and the new wires left 3,488 (eco-2) and 3,542
+  (eco-3) violations there. eco-2's repair took three more passes (1 h 52
+  min in all); eco-3's took six, two of them held for most of their time
+  by one worker, and 3 h 5 min in all.
+- Two margins of signoff-6 are thin. Setup at SS is +1.2 ps, on the path
+  from the synchronized reset to the queue entries' clock-gate enables: the
+  ECO's setup repair reached +6.8 ps on estimated wires, and the routed
+  wires took 5.6 ps of it. The worst slew at SS is 319.4 ps against 320 ps,
+  on `u_data_array/_0983_/B`, although the ECO's slew step aims at 288 ps on
+  estimated wires. signoff-5 read +7.3 ps and 301.9 ps on another route of
+  the same netlist. Any change that moves the route can take them over.
+- CI takes about 31 minutes (1,861 s at the sixth landing), against the
+  requirements' aim of 20 minutes; the flow through global placement and
+  the sign-off command's function groups are most of it.
 - A second `detailed_route` session on the database that `ROUTE_END_ITER`
   leaves does not go on with the repair: a trial on six threads started the
   initial pass again ("Completing 10% with 0 violations" after 5.5 minutes,
