@@ -113,8 +113,10 @@ Open:
   make-2's GDS the default draw of signoff-6 found no marker in the judged
   rules; further draws are listed in `runs/make_second.rst`. The other
   windows have not been checked.
-- The hand-off views are not committed; `make views` writes them. They
-  were written and checked from make-2's database (views-3).
+- Of the hand-off views, `views/` holds the LEF, the Liberty views at SS,
+  TT and FF and the bump plan of make-2 (views-3, generated, see
+  `views/README.rst`). The GDS, SPEF and netlists are not committed for
+  their size; `make views` writes them.
 - A whole `make signoff` takes about 7 h 50 min on 14 threads (make-2),
   more than one working session; make-2 ran over two, resumed by the
   content stamps. Its detailed route (3 h 6 min) and the ECO's reroute
