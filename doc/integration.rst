@@ -94,15 +94,19 @@ Layout             GDS                   the routed block with its bump pads
 Abstract           LEF                   outline, signal pins on the west and east edges,
                                          obstructions on M1 to M7, the pads as VDD and VSS
                                          pins on M9
-Timing model       Liberty               SS (setup) and FF (hold), one file per corner
+Timing model       Liberty               SS, TT and FF, one file per corner
 Netlist            Verilog               the routed netlist with its scan chains
-Parasitics         SPEF                  one file per corner
+Parasitics         SPEF                  one file; one set of RC rules serves every corner
 Constraints        SDC                   ``func`` and ``shift`` modes
 =================  ====================  ====================================================
 
 Each Liberty model is written in a session with one corner loaded, from an
 SDC that sets no driving cell on the clock port. A driving cell there would be
 counted into every arc of the model.
+
+The LEF, the three Liberty models and the bump plan of the signed-off
+layout are committed in ``views/``, whose README names their generator and
+run. The GDS, SPEF and netlists are written by ``make views`` only.
 
 6 Bump plan and power
 =====================
