@@ -233,6 +233,22 @@ not applicable while it writes the file::
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS capelin_uoc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+Further draws of the DRC deck on make-2's GDS, each with ``signoff run
+signoff/capelin_uoc.toml --only drc --seed N -j 7`` in the clone (about 17
+minutes each), found no marker in the judged rules:
+
+=========  =======  ==================  ==============================
+Draw       Result   Windows (distinct)  Markers in unjudged rules
+=========  =======  ==================  ==============================
+signoff-6  PASS     72 (70)             82,740 in 15 rules
+seed 9     PASS     72 (72)             81,085 in 15 rules
+seed 10    PASS     72 (72)             81,395 in 16 rules
+seed 11    PASS     72 (72)             81,169 in 15 rules
+=========  =======  ==================  ==============================
+
+``scripts/drc_windows.py`` counts 162 distinct windows of the die's 360 in
+these four draws; the other windows of this GDS have not been checked.
+
 Two margins are thin. Setup at SS is +1.2 ps, on the path from the
 synchronized reset to the queue entries' clock-gate enables, which has
 been the worst path since pre-2. The worst signal slew at SS is 319.4 ps

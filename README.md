@@ -52,7 +52,7 @@ Figures below come from the runs named in the last column (see
 | Signal layers                            | M1 to M7             | M2 to M7                              | signoff-6      |
 | Router violations                        | 0                    | 0                                     | eco-3          |
 | LVS (shorts, opens)                      | 0                    | 0 shorts, 0 of 55,923 nets open       | signoff-6      |
-| DRC markers (judged rules)               | 0                    | 0 in 72 of 360 windows                | signoff-6      |
+| DRC markers (judged rules)               | 0                    | 0 in 72 of 360 windows (162 in four draws) | signoff-6 and seeds 9-11 |
 
 ## Building
 
@@ -110,9 +110,9 @@ databases were not kept.
 Open:
 
 - The sign-off DRC judges 72 of the die's 360 windows per draw. On
-  make-2's GDS the default draw of signoff-6 found no marker in the judged
-  rules; further draws are listed in `runs/make_second.rst`. The other
-  windows have not been checked.
+  make-2's GDS the default draw of signoff-6 and the draws of seeds 9 to
+  11 found no marker in the judged rules and covered 162 distinct windows
+  (`runs/make_second.rst`); the other windows have not been checked.
 - Of the hand-off views, `views/` holds the LEF, the Liberty views at SS,
   TT and FF and the bump plan of make-2 (views-3, generated, see
   `views/README.rst`). The GDS, SPEF and netlists are not committed for
