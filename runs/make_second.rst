@@ -244,10 +244,11 @@ signoff-6  PASS     72 (70)             82,740 in 15 rules
 seed 9     PASS     72 (72)             81,085 in 15 rules
 seed 10    PASS     72 (72)             81,395 in 16 rules
 seed 11    PASS     72 (72)             81,169 in 15 rules
+seed 12    PASS     72 (72)             82,308 in 15 rules
 =========  =======  ==================  ==============================
 
-``scripts/drc_windows.py`` counts 162 distinct windows of the die's 360 in
-these four draws; the other windows of this GDS have not been checked.
+Seed 12 ran with ``-j 6``. ``scripts/drc_windows.py`` counts 175 distinct
+windows of the die's 360 in these five draws; the other windows of this GDS have not been checked.
 
 Two margins are thin. Setup at SS is +1.2 ps, on the path from the
 synchronized reset to the queue entries' clock-gate enables, which has

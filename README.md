@@ -52,7 +52,7 @@ Figures below come from the runs named in the last column (see
 | Signal layers                            | M1 to M7             | M2 to M7                              | signoff-6      |
 | Router violations                        | 0                    | 0                                     | eco-3          |
 | LVS (shorts, opens)                      | 0                    | 0 shorts, 0 of 55,923 nets open       | signoff-6      |
-| DRC markers (judged rules)               | 0                    | 0 in 72 of 360 windows (162 in four draws) | signoff-6 and seeds 9-11 |
+| DRC markers (judged rules)               | 0                    | 0 in 72 of 360 windows (175 in five draws) | signoff-6 and seeds 9-12 |
 
 ## Building
 
@@ -111,7 +111,7 @@ Open:
 
 - The sign-off DRC judges 72 of the die's 360 windows per draw. On
   make-2's GDS the default draw of signoff-6 and the draws of seeds 9 to
-  11 found no marker in the judged rules and covered 162 distinct windows
+  12 found no marker in the judged rules and covered 175 distinct windows
   (`runs/make_second.rst`); the other windows have not been checked.
 - Of the hand-off views, `views/` holds the LEF, the Liberty views at SS,
   TT and FF and the bump plan of make-2 (views-3, generated, see
