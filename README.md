@@ -85,7 +85,10 @@ make-2's (`runs/make_second.rst`): synthesis, floorplan, placement, clock
 tree, global and detailed route and extraction from the flow of
 `b60eeb1`, and the ECO eco-3 (`flow/scripts/eco.tcl` of `fcc7c5f`), final
 stage, GDS, own scripts, views and sign-off run from `fb90f9a`. The
-commits after `fb90f9a` change only `runs/` and this file.
+commits after `fb90f9a` change only `runs/`, `views/`,
+`doc/integration.rst` and this file. `.ci/run` passed on a clean clone of
+`71a695d` with an empty HOME (about 30 minutes); the commits after it
+change only `runs/` and this file.
 
 The RTL is frozen at `f2ef54c` (specification, section 13). The die outline
 at freeze is 233.712 x 146.070 um, core 229.392 x 141.750 um.
