@@ -32,8 +32,24 @@ $(eval $(call route_stage,4_1_cts,$(PLACED_ODB),$(SCRIPTS)/cts.tcl,$(VIEWS) $(FL
 $(eval $(call route_stage,4_2_cts_repair,$(FLOW_DIR)/4_1_cts.odb,$(SCRIPTS)/cts_repair.tcl,$(FLOW_SDC) $(SCRIPTS)/clock_fixes.tcl))
 $(eval $(call route_stage,5_1_global_route,$(CTS_ODB),$(SCRIPTS)/global_route.tcl,$(FLOW_SDC) $(SCRIPTS)/slew_fix.tcl))
 $(eval $(call route_stage,5_2_detail_route,$(FLOW_DIR)/5_1_global_route.odb,$(SCRIPTS)/detail_route.tcl))
-$(eval $(call route_stage,5_3_eco,$(ROUTED_ODB),$(SCRIPTS)/eco.tcl,$(FLOW_SDC) $(ROUTED_SPEF) $(SCRIPTS)/clock_fixes.tcl $(SCRIPTS)/slew_fix.tcl))
 $(eval $(call route_stage,6_final,$(ECO_ODB),$(SCRIPTS)/final.tcl,$(FLOW_SDC) $(SCRIPTS)/via_res.tcl))
+
+# The ECO edits the routed database in one session (eco.tcl) and routes the
+# changed nets in sessions of their own (eco_route.sh), which start the
+# route again where the router stops on a pin without access.
+ECO_EDIT_ODB := $(FLOW_DIR)/5_3_eco_edit.odb
+ECO_NETS     := $(REPORT_DIR)/eco_nets.txt
+$(eval $(call stamp,5_3_eco,$(ROUTED_ODB) $(SCRIPTS)/eco.tcl $(FLOW_SDC) $(ROUTED_SPEF) \
+  $(SCRIPTS)/clock_fixes.tcl $(SCRIPTS)/slew_fix.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_route.sh))
+$(ECO_ODB): $(STAMP_DIR)/5_3_eco.sha256
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	IN_ODB=$(ROUTED_ODB) OUT_ODB=$(ECO_EDIT_ODB) ECO_NETS=$(ECO_NETS) FLOW_SDC=$(FLOW_SDC) REPORT_DIR=$(REPORT_DIR) \
+	$(OPENROAD) $(SCRIPTS)/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 || { tail -20 $(LOG_DIR)/5_3_eco.log; exit 1; }
+	@! grep -H "WARNING STA-[0-9]*\] .* not found" $(LOG_DIR)/5_3_eco.log || exit 1
+	OPENROAD="$(OPENROAD)" SCRIPTS=$(SCRIPTS) LOG_DIR=$(LOG_DIR) REPORT_DIR=$(REPORT_DIR) \
+	bash $(SCRIPTS)/eco_route.sh $(ECO_EDIT_ODB) $(ECO_NETS) $@ > $(LOG_DIR)/5_3_eco_route.log 2>&1 \
+	  || { cat $(LOG_DIR)/5_3_eco_route.log; rm -f $@; exit 1; }
+	@cat $(LOG_DIR)/5_3_eco_route.log
 
 # The ECO reads the routed database's own extraction, made in a session of
 # its own because extraction drops the router's patches.

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl   Clock and timing ECO on the routed database
+# eco.tcl   Clock and timing ECO on the routed database (edits; eco_route.sh routes)
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -193,18 +193,15 @@ puts "eco: $changed cells new, resized or moved, [dict size $rerouted] nets to r
 
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
 
-# With nothing changed the route stands as it is, and the router is not run.
-if {[dict size $rerouted]} {
-  set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 14}]
-  detailed_route \
-    -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt \
-    -verbose 1
-} else {
+# The database is written with the changed nets unrouted and their new
+# guides, and eco_route.sh routes them in sessions of their own, so that a
+# route that stops on a pin without access can be run again (see there).
+# The list of nets to route is written beside it; an empty list keeps the
+# route as it is.
+set list [open $::env(ECO_NETS) w]
+foreach name [lsort [dict keys $rerouted]] { puts $list $name }
+close $list
+if {![dict size $rerouted]} {
   puts "eco: no cell changed, the route is kept"
 }
-
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-
 write_db $::env(OUT_ODB)

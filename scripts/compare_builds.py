@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# compare_builds.py   Stage-by-stage comparison of two builds of one commit
+# ==============================================================================
+#
+# Usage: compare_builds.py BUILD_A BUILD_B [--stages NAME ...]
+#
+# Each stage's result is compared byte for byte: the databases, the extracted
+# parasitics and the netlists. The synthesis netlist names its source files
+# by path in its attributes, so those attributes are taken out before it is
+# compared, and nothing else. A stage that is missing in either build, or
+# differs, fails the comparison; the first stage that differs is named, since
+# every later stage reads it.
+
+import argparse
+import hashlib
+import re
+import sys
+from pathlib import Path
+
+# Stage results in flow order, relative to the build folder.
+STAGES = [
+    ("synth", "synth/1_2_yosys.v"),
+    ("floorplan", "flow/2_floorplan.odb"),
+    ("scan_replace", "flow/3_1_scan_replace.odb"),
+    ("global_place", "flow/3_2_global_place.odb"),
+    ("scan_stitch", "flow/3_3_scan_stitch.odb"),
+    ("detail_place", "flow/3_4_detail_place.odb"),
+    ("cts", "flow/4_1_cts.odb"),
+    ("cts_repair", "flow/4_2_cts_repair.odb"),
+    ("global_route", "flow/5_1_global_route.odb"),
+    ("detail_route", "flow/5_2_detail_route.odb"),
+    ("route_extract", "flow/5_2_detail_route.spef"),
+    ("eco", "flow/5_3_eco.odb"),
+    ("final", "flow/6_final.odb"),
+    ("final_netlist", "flow/6_final.v"),
+    ("final_spef", "flow/6_final.spef"),
+    ("gds", "flow/6_final.gds"),
+]
+
+SOURCE_ATTR = re.compile(rb'\(\* src = "[^"]*" \*\)')
+
+
+def digest(path):
+    data = path.read_bytes()
+    if path.suffix == ".v" and path.parent.name == "synth":
+        data = SOURCE_ATTR.sub(b"", data)
+    return hashlib.sha256(data).hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("build_a", type=Path)
+    parser.add_argument("build_b", type=Path)
+    parser.add_argument("--stages", nargs="*", help="compare only these stages")
+    args = parser.parse_args()
+
+    known = [name for name, _ in STAGES]
+    for name in args.stages or []:
+        if name not in known:
+            sys.exit(f"compare_builds: unknown stage {name}")
+    wanted = [(n, p) for n, p in STAGES if not args.stages or n in args.stages]
+
+    failed = []
+    for name, rel in wanted:
+        a, b = args.build_a / rel, args.build_b / rel
+        missing = [str(p) for p in (a, b) if not p.is_file()]
+        if missing:
+            print(f"{name:14s} MISSING {' '.join(missing)}")
+            failed.append(name)
+            continue
+        da, db = digest(a), digest(b)
+        verdict = "same" if da == db else "DIFFERENT"
+        print(f"{name:14s} {verdict:9s} {da[:16]} {db[:16]}")
+        if da != db:
+            failed.append(name)
+
+    if failed:
+        print(f"compare_builds: {len(failed)} of {len(wanted)} stages differ or are missing, "
+              f"the first is {failed[0]}")
+        return 1
+    print(f"compare_builds: all {len(wanted)} stages are the same")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
