@@ -40,7 +40,7 @@ $(eval $(call route_stage,6_final,$(ECO_ODB),$(SCRIPTS)/final.tcl,$(FLOW_SDC) $(
 ECO_EDIT_ODB := $(FLOW_DIR)/5_3_eco_edit.odb
 ECO_NETS     := $(REPORT_DIR)/eco_nets.txt
 $(eval $(call stamp,5_3_eco,$(ROUTED_ODB) $(SCRIPTS)/eco.tcl $(FLOW_SDC) $(ROUTED_SPEF) \
-  $(SCRIPTS)/clock_fixes.tcl $(SCRIPTS)/slew_fix.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_route.sh))
+  $(SCRIPTS)/slew_fix.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_route.sh))
 $(ECO_ODB): $(STAMP_DIR)/5_3_eco.sha256
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	IN_ODB=$(ROUTED_ODB) OUT_ODB=$(ECO_EDIT_ODB) ECO_NETS=$(ECO_NETS) FLOW_SDC=$(FLOW_SDC) REPORT_DIR=$(REPORT_DIR) \

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl   Clock and timing ECO on the routed database (edits; eco_route.sh routes)
+# eco.tcl   Timing ECO on the routed database (edits; eco_route.sh routes)
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -75,17 +75,25 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Clock edits
+# No clock edits
 # ------------------------------------------------------------------------------
 
-set fix_prefix eco
-source [file join [file dirname [info script]] clock_fixes.tcl]
+# The clock is set at the tree stage (cts_repair.tcl sources clock_fixes.tcl)
+# and not edited here. In make-3 the ECO moved eleven rename port registers,
+# 48.7 to 51.7 ps late at SS, from their leaf onto the level-4 net above it.
+# Their new wire had no parasitics in this session (EST-0027), so repair saw
+# them on time; extracted, the level-4 net's pins were at 151 ps of slew and
+# the registers left on the leaf 75 to 80 ps late (the sign-off limit is
+# 58.8 ps), and the eight hold buffers placed for the moved ones left hold at
+# -15.0 ps at FF. The routed database without the edits has them at 52.1 ps
+# at SS and 47.9 ps at TT, and every clock pin at 51.0 ps of slew or less at
+# TT (limit 60), so nothing in the clock needs an edit here.
+set touched {}
 
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 
-report_corners "clock edits"
 # Macros with 2 um of halo: no repeater can be legalized there.
 set macro_boxes {}
 foreach inst [$block getInsts] {
