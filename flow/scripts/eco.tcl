@@ -89,6 +89,8 @@ foreach inst [$block getInsts] {
 # at SS and 47.9 ps at TT, and every clock pin at 51.0 ps of slew or less at
 # TT (limit 60), so nothing in the clock needs an edit here.
 set touched {}
+# New repeaters are named eco_*.
+set fix_prefix eco
 
 # ------------------------------------------------------------------------------
 # Timing repair
