@@ -103,3 +103,30 @@ fails = "bench:run/test=code,seed=4"
 [[fault]]
 patch = "tests/faults/flush_keeps_way.patch"
 fails = "bench:run/test=fill,seed=6"
+
+# ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+
+# The views in views/ equal those that make views writes from the final
+# database (views/README.rst names the run).
+
+[[rebuilt]]
+committed = "views/capelin_uoc.lef"
+built     = "build/views/capelin_uoc.lef"
+
+[[rebuilt]]
+committed = "views/capelin_uoc_SS.lib"
+built     = "build/views/capelin_uoc_SS.lib"
+
+[[rebuilt]]
+committed = "views/capelin_uoc_TT.lib"
+built     = "build/views/capelin_uoc_TT.lib"
+
+[[rebuilt]]
+committed = "views/capelin_uoc_FF.lib"
+built     = "build/views/capelin_uoc_FF.lib"
+
+[[rebuilt]]
+committed = "views/bump_plan.csv"
+built     = "build/views/bump_plan.csv"
