@@ -71,6 +71,11 @@ place-11     32      placement    +3.3      0           +11.5     -         -   
 cts-9        32      clock tree   +0.9      0           +9.8      -         -       -           closure_first.rst
 groute-10    32      groute       +5.0      0           +12.0     0         -       -           closure_first.rst
 droute-7     32      droute       +10.2     0           +5.0      -         0       -           closure_first.rst
+eco9-1       32      eco          +10.5     0           +5.1      -         -       -           make_third.rst
+make-3       32      final        +10.4     0           -15.0     0         0       -           make_third.rst
+eco-4        32      final        +10.4     0           +5.1      -         0       -           make_third.rst
+signoff-8    32      sign-off     +10.1     0           +5.1      -         0       16,230      make_third.rst
+signoff-9    32      sign-off     +10.1     0           +5.1      -         0       16,230      make_third.rst
 xing-1       32      crossings    -         -           -         -         -       -           closure_first.rst
 floorplan-3  32      drop run 10  -         -           -         -         -       -           pdn_drop_runs.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
@@ -111,4 +116,13 @@ as well as the macros. place-7 stopped in global placement. droute-6 was
 stopped after its first pass, and its DRC count is the router's at that
 point. droute-7 ran to the end; its slack is from the flow's extraction of
 its database with the func SDC, and its DRC count the router's. xing-1 is the crossings check without the entries for reset and the
-flushes, on make-2's final netlist.
+flushes, on make-2's final netlist. eco9-1 is the ECO of ``70969f8`` on
+droute-7, stopped in its route by DRT-1231; its slack is the ECO's reading
+before its edits. make-3 is ``make signoff`` from a clean clone of
+``66c70f7``, stopped in its own scripts; its figures are the final stage's.
+eco-4 is the ECO of ``d697ca7`` and the rest of ``make signoff`` in the
+project's build folder; its figures are the final stage's. signoff-8 is the
+sign-off command's full run within that ``make signoff`` (failed on the
+record check alone), and signoff-9 the ``--record`` run on the same
+database, with the cell area plus the macros as for signoff-6. own-8 and views-4 are the own scripts and
+hand-off views of eco-4's ``make signoff``.
