@@ -9,7 +9,13 @@ SHIFT_SDC    := constraints/capelin_uoc.shift.sdc
 VIEW_CORNERS := SS TT FF
 SIGNOFF_DIR  := build/signoff
 
-.PHONY: views signoff
+.PHONY: views signoff power-ss drop-maps drop-maps-check
+
+# RELEASE=1 runs the sign-off command with its release bars (--release):
+# nothing may be open and the faults marked release = true run as well.
+SIGNOFF_FLAGS := $(if $(RELEASE),--release)
+POWER_SS      := signoff/capelin_uoc_power_ss.toml
+IR_DIR        := $(SIGNOFF_DIR)/full/ir
 
 # ------------------------------------------------------------------------------
 # Abstract, netlists and parasitics
@@ -77,6 +83,32 @@ views: $(VIEW_FILES)
 	$(PYTHON) scripts/check_views.py $(VIEWS_DIR)
 
 # ------------------------------------------------------------------------------
+# Power at SS and drop maps (integration notes)
+# ------------------------------------------------------------------------------
+
+# The workload's power at SS, by the sign-off command's power check with the
+# SS corner (--only power ends SIGNOFF PARTIAL, so the check's own line must
+# say PASS). Needs the final database.
+power-ss:
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run $(POWER_SS) --only power -j $(THREADS) --out $(SIGNOFF_DIR)/power_ss \
+	  > $(SIGNOFF_DIR)/power_ss.log 2>&1 || { tail -20 $(SIGNOFF_DIR)/power_ss.log; exit 1; }
+	@$(PYTHON) scripts/power_figures.py $(SIGNOFF_DIR)/power_ss/report.json
+
+# Drop map of each rail from the node voltages of the last full sign-off run's
+# ir check (make signoff draws them after the sign-off command). The committed
+# maps in views/ are held equal to the drawn ones by make drop-maps-check, which
+# fails on a changed or missing map until the new one is committed.
+drop-maps:
+	@mkdir -p $(VIEWS_DIR)
+	$(PYTHON) scripts/drop_map.py $(IR_DIR)/VDD.voltage.csv --net VDD --volts 0.7 --png $(VIEWS_DIR)/drop_VDD.png
+	$(PYTHON) scripts/drop_map.py $(IR_DIR)/VSS.voltage.csv --net VSS --volts 0.7 --png $(VIEWS_DIR)/drop_VSS.png
+
+drop-maps-check: drop-maps
+	cmp views/drop_VDD.png $(VIEWS_DIR)/drop_VDD.png
+	cmp views/drop_VSS.png $(VIEWS_DIR)/drop_VSS.png
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -99,7 +131,9 @@ signoff: final gds
 	@$(call signoff_step,bump_plan,$(PYTHON) scripts/bump_plan.py $(FINAL_ODB))
 	@$(call signoff_step,floorplan,$(CHECK_FLOORPLAN) --placed $(FLOW_DIR)/3_3_scan_stitch.odb)
 	@$(call signoff_step,views,$(MAKE) --no-print-directory views)
-	@$(call signoff_step,command,signoff run $(SIGNOFF) -j $(THREADS) --out $(SIGNOFF_DIR)/full)
+	@$(call signoff_step,command,signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/full)
+	@$(call signoff_step,drop_maps,$(MAKE) --no-print-directory drop-maps)
+	@$(call signoff_step,power_ss,$(MAKE) --no-print-directory power-ss)
 
 # SIGNOFF OPEN exits 0 as well, so only a last line of SIGNOFF PASS counts.
 	@verdict="$$(tail -1 $(SIGNOFF_LOGS)/command.log)"; echo "signoff: $$verdict"; \
