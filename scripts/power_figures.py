@@ -42,11 +42,12 @@ def main(argv):
         if item.get("status") != "pass":
             fail(f"power item {item.get('name')!r} is {item.get('status')!r}: {item.get('text')}")
 
-    figures = dict(report.get("figures", {}))
-    figures.update(check.get("figures", {}))
-    power = {k: v for k, v in figures.items() if "power" in k or k.endswith("_mw")}
-    if not any(isinstance(v, (int, float)) for v in power.values()):
-        fail("the power check reports no power figure")
+    # A check's own figures are tables with a value; the run's are numbers.
+    figures = {}
+    for key, entry in check.get("figures", {}).items():
+        figures[key] = entry.get("value") if isinstance(entry, dict) else entry
+    if not isinstance(figures.get("power_mw"), (int, float)):
+        fail("the power check reports no power_mw figure")
 
     print(f"power check: pass, {check.get('seconds', 0):.0f} s (report {argv[1]})")
     for key in sorted(figures):
