@@ -5,16 +5,63 @@ Capelin-UOC Integration Notes
 1 Placement in the core
 =======================
 
-Capelin-UOC is placed once in each of the chip's 96 cores. The branch
+Capelin-UOC is placed once in each of the chip's 96 cores. It is a flat hard
+macro of 233.712 x 146.070 um, fed from its own 15 bumps alone. The branch
 predictor, the decoder and the flush logic connect on its west edge, and
 rename on its east edge. Its ports, protocols and cycle-exact behaviour are
-given in "Capelin-UOC Interface Specification". The block is a flat hard
-macro with its own bumps, and it is fed from them alone.
+given in "Capelin-UOC Interface Specification". Figures in these notes come
+from the runs named beside them, which are recorded in ``runs/``.
+
+1.1 Pins
+--------
+
+Every signal pin is a 0.192 x 0.024 um shape on M4 at the edge of the
+outline. The pins are listed by group in the following table, with their
+span along the edge measured from the lower-left corner of the abstract.
+
+==================  =====  ===  ====  ====================
+Group               Pins   Dir  Edge  Span in y (um)
+==================  =====  ===  ====  ====================
+``clk``             1      in   west  23.952
+``rst_n``           1      in   west  24.432
+``fb_valid``        1      in   west  24.960
+``fb_data``         64     in   west  25.488 to 57.624
+``fb_ready``        1      out  west  58.128
+``mr_valid``        1      out  west  58.656
+``mr_pc``           46     out  west  59.136 to 82.152
+``mr_count``        3      out  west  82.608 to 83.640
+``mr_ready``        1      in   west  84.144
+``dec_valid``       1      in   west  90.144
+``dec_count``       3      in   west  90.336 to 90.696
+``dec_last``        1      in   west  90.816
+``dec_op``          256    in   west  91.008 to 133.944
+``flush_redirect``  1      in   west  135.888
+``flush_code``      1      in   west  136.128
+``scan_en``         1      in   west  136.320
+``scan_in``         16     in   west  136.512 to 139.608
+``scan_out``        16     out  west  139.824 to 142.920
+``rn_op``           384    out  east  3.168 to 142.920
+``rn_credit``       3      in   east  71.616 to 72.312
+``rn_valid``        6      out  east  72.672 to 74.472
+==================  =====  ===  ====  ====================
 
 The port budgets assume that every input arrives from a ``BUFx4_ASAP7_75t_L``
-and every output drives 10 fF. The chip must deliver the inputs and take the
-outputs within the external delays of the interface specification (section
-1), and the Liberty model holds the figures that the layout reaches.
+and that every output drives 10 fF. The chip must deliver the inputs and take
+the outputs within the external delays of the interface specification
+(section 1). The Liberty models hold the delays that the layout reaches.
+
+1.2 Blockages and orientation
+-----------------------------
+
+The abstract blocks M1 to M9 over the whole outline, because the block's own
+cells and signal routing occupy M1 to M7 and its power grid occupies M8 and
+M9. The chip must route nothing across the block and must reach its pins on
+M4 from outside the outline.
+The supply pins are the 15 bump pads on M9, given as VDD and VSS ports.
+
+Each instance must be placed unrotated and unmirrored (orientation N), so
+that the pins keep their edges and the pads land on the chip's bumps
+(section 6).
 
 2 Code-write flush
 ==================
@@ -62,89 +109,186 @@ the counter would disagree and up to 24 ops would be lost. The decoder must
 see ``rst_n`` for the same reason. ``rst_n`` is synchronous: it must be
 driven from a register on the core clock, for assertion and release alike.
 
-4 Clock and scan shift
-======================
+4 Clock
+=======
 
 The block has one clock port, ``clk``, on the west edge. The chip's clock
 controller gives it the 850 MHz core clock in operation and the tester's
 100 MHz shift clock during scan shift, and never both. The switch must be
-free of glitches. ``scan_en`` must be high before the shift clock starts and
-low again only after it stops, and it is held low in functional mode. The two
-clocks are asynchronous, and the block is timed in each mode alone.
+free of glitches. The two clocks are asynchronous, and the block is timed in
+each mode alone.
 
-The block has 16 scan chains between ``scan_in[15:0]`` and
-``scan_out[15:0]`` on the west edge, of about 350 flops each (the count is
-measured at synthesis). The chains invert, because the scan flops have only a
-QN output, and the chain order is delivered with the netlist. During shift
-the functional outputs toggle, so the neighbours must ignore them, for example
-by shifting or being held in reset as well. No macro is read or written while
-``scan_en`` is high.
+The block's clock tree is built and balanced inside it, so the chip sees one
+clock pin with a fixed insertion delay. The neighbours' registers that talk
+to the block's 1,724 port registers must be balanced to the insertion delay
+at those registers, which is given for each corner in the following table.
+The mean and the latest port register are the sign-off command's, on its
+extraction, in run release-1. The range about the flop mean is from the
+final stage's clock reports on the flow's extraction
+(``build/flow/reports/clock_final_*.rpt``) of the same run.
 
-5 Hand-off views
-================
+======  ================  =======================  ==================================
+Corner  Mean arrival      Latest port register     Port registers about the flop
+        (ps)              (ps)                     mean, flow extraction (ps)
+======  ================  =======================  ==================================
+SS      308.0             358.8 (+50.9)            -28.5 to +53.4
+TT      234.4             279.6 (+45.2)            -23.0 to +47.8
+FF      192.4             236.0 (+43.6)            -20.0 to +46.4
+======  ================  =======================  ==================================
 
-The Makefile builds the views listed in the following table from a clean
-checkout. Timing views rest on typical-only macro models, so their macro arcs
-are estimates.
+The specification holds every port register within 58.8 ps of the mean
+(5% of the period), which release-1 meets at every corner. The latest port
+registers are in ``u_rename_out``, and the earliest are the FTQ's PC
+registers of entry 2.
 
-=================  ====================  ====================================================
-View               Format                Content
-=================  ====================  ====================================================
-Layout             GDS                   the routed block with its bump pads
-Abstract           LEF                   outline, signal pins on the west and east edges,
-                                         obstructions on M1 to M7, the pads as VDD and VSS
-                                         pins on M9
-Timing model       Liberty               SS, TT and FF, one file per corner
-Netlist            Verilog               the routed netlist with its scan chains
-Parasitics         SPEF                  one file; one set of RC rules serves every corner
-Constraints        SDC                   ``func`` and ``shift`` modes
-=================  ====================  ====================================================
+The Liberty models carry the same delays inside their port arcs, so a chip
+timed with them needs no further clock figure.
 
-Each Liberty model is written in a session with one corner loaded, from an
-SDC that sets no driving cell on the clock port. A driving cell there would be
-counted into every arc of the model.
+5 Scan
+======
 
-The LEF, the three Liberty models and the bump plan of the signed-off
-layout are committed in ``views/``, whose README names their generator and
-run. The GDS, SPEF and netlists are written by ``make views`` only.
+The block has 16 scan chains between ``scan_in[15:0]`` and ``scan_out[15:0]``
+on the west edge. Every flop is a scan flop, the chains hold 368 flops (chains 0 to 8) or
+367 flops (chains 9 to 15), 5,881 in all, and they invert, because the scan flops have only a QN
+output. The chain order is written by ``make place`` to
+``build/flow/reports/scan_chains.txt`` and is carried by the routed netlist.
+A shift of one pattern takes 368 cycles, or 3.68 us at 100 MHz. The shift
+simulation of every chain on the final netlist passed in run release-1.
 
-6 Bump plan and power
-=====================
+``scan_en`` must be high before the shift clock starts and low again only
+after it stops, and it is held low in functional mode. In shift mode every
+scan and functional port has a budget of 2.0 ns of the 10 ns period
+(``constraints/capelin_uoc.shift.sdc``). During shift the functional outputs
+toggle, so the neighbours must ignore them, for example by being in shift or
+reset as well. No macro is read or written while ``scan_en`` is high. The
+scan enable is buffered inside the block as a chain of about 22 ``BUFx24``
+cells, which the shift-mode timing includes.
 
-The block carries its own bumps, on a 50 um pitch starting at (25, 25) um from
-its lower-left corner, in a checkerboard with VDD at (25, 25). Each bump is a
-16 x 16 um landing pad on M9. The estimated outline of 237 x 148 um holds 15
-bumps, listed in the following table in block coordinates. The outline and
-the list are final once the floorplan is set from the first synthesis.
+6 Power, bumps and IR drop
+==========================
 
-=====  ===========  ====
-Bump   Place (um)   Net
-=====  ===========  ====
-1      (25, 25)     VDD
-2      (75, 25)     VSS
-3      (125, 25)    VDD
-4      (175, 25)    VSS
-5      (225, 25)    VDD
-6      (25, 75)     VSS
-7      (75, 75)     VDD
-8      (125, 75)    VSS
-9      (175, 75)    VDD
-10     (225, 75)    VSS
-11     (25, 125)    VDD
-12     (75, 125)    VSS
-13     (125, 125)   VDD
-14     (175, 125)   VSS
-15     (225, 125)   VDD
-=====  ===========  ====
+6.1 Bump plan
+-------------
 
-Each instance must be placed unrotated and unmirrored, with its lower-left
-corner on the chip's bump grid less (25, 25) um, so that its pads land on the
-chip's bumps. The offset in pitches must have an even sum of x and y, or VDD
-and VSS swap. The 96 instances take 1,440 bumps.
+The block carries its own bumps, on a 50 um pitch starting at (25, 25) um
+from its lower-left corner, in a checkerboard with VDD at (25, 25). Each bump
+is a 16 x 16 um landing pad on M9. The 15 bumps are listed in the following
+table in block coordinates, as ``views/bump_plan.csv`` gives them with their
+pad shapes.
 
-The block meets 3% static drop per rail at 1.25 times its peak-workload power,
-that is, 2.4% at that power, measured from its own pads. The block is fed
-directly from its bumps, so the whole 2.4% is used inside it, and drop in the
-package and bumps is outside this budget. The macro power taken for the drop
-run is a bound of 43.4 mW. The block's total power at the peak workload comes
-from the workload run and is to be measured.
+=====  ============  ====  =====  ============  ====
+Bump   Place (um)    Net   Bump   Place (um)    Net
+=====  ============  ====  =====  ============  ====
+1      (25, 25)      VDD   9      (125, 125)    VDD
+2      (25, 75)      VSS   10     (175, 25)     VSS
+3      (25, 125)     VDD   11     (175, 75)     VDD
+4      (75, 25)      VSS   12     (175, 125)    VSS
+5      (75, 75)      VDD   13     (225, 25)     VDD
+6      (75, 125)     VSS   14     (225, 75)     VSS
+7      (125, 25)     VDD   15     (225, 125)    VDD
+8      (125, 75)     VSS
+=====  ============  ====  =====  ============  ====
+
+Each instance must be placed with its lower-left corner on the chip's bump
+grid less (25, 25) um, so that its pads land on the chip's bumps. The offset
+in pitches must have an even sum of x and y, or VDD and VSS swap. The 96
+instances take 1,440 bumps.
+
+6.2 Power
+---------
+
+The workload's power is given in the following table, from the sign-off
+command's power check on the final database with the activity of the
+bench's sustained-hit workload (3,187 ns). The macro power is a bound of
+43.4 mW taken from the requirement's figures (specification, section 9.3),
+and the macro models are typical-only, so every figure is an estimate.
+
+======================  ==========  ==========
+Figure                  TT (mW)     SS (mW)
+======================  ==========  ==========
+Total                   57.65       55.72
+Macros                  43.48       43.48
+Internal                39.49       38.32
+Switching               6.80        5.36
+Leakage                 1.88        2.56
+Clock network           5.69        4.66
+======================  ==========  ==========
+
+The TT figures are from the sign-off run of release-1 (0.7 V, 25 C), and the
+SS figures from its power check at SS (``make power-ss``, 0.63 V, 100 C).
+Both use the bench's workload run (``+test=workload``, seed 1, 3,187 ns at
+1.176 ns), whose activity comes from a simulation without cell delays, so
+glitch power is left out. The workload's energy is 183.7 nJ at TT and
+177.6 nJ at SS.
+
+6.3 IR drop
+-----------
+
+The limit is 3% static drop per rail at 1.25 times the peak-workload power.
+Static drop is linear in current, so the sign-off IR run takes the
+workload's power and holds each rail to 2.4%. The run feeds the grid at the
+15 pads only, so the whole budget is spent inside the block, and drop in
+the package and bumps is outside it. Any drop that the chip adds at the
+bumps must be budgeted by the chip. The results are given in the following
+table.
+
+====  ============  ==========  =================================  ======================
+Rail  Worst drop    Limit       Place (um), instance               At 1.25 times, scaled
+====  ============  ==========  =================================  ======================
+VDD   10.7 mV,      2.4%        (27.6, 69.2), tag macro of way 3   1.91%
+      1.52%
+VSS   12.3 mV,      2.4%        (27.6, 38.7), tag macro of way 0   2.20%
+      1.76%
+====  ============  ==========  =================================  ======================
+
+The drops are from the sign-off ``ir`` check of release-1 at the workload's
+power (57.65 mW at TT, with the macros at the 43.5 mW bound), against 0.7 V.
+The column at 1.25 times the power is the measured drop scaled by 1.25,
+because static drop is linear in current, and was not run. The worst drop
+of both rails lies at the tag cluster on the west edge, between the bumps
+at (25, 25), (25, 75) and (25, 125). The macro models are typical-only, so
+the drop figures are estimates.
+
+``views/drop_VDD.png`` and ``views/drop_VSS.png`` map the worst drop in each
+2 um bin of the outline, white for none and dark red for the worst of the
+map.
+
+7 Timing model and abstract
+===========================
+
+The hand-off views are listed in the following table. ``make views`` writes
+every one of them from the final database into ``build/views``, and the
+committed LEF, Liberty models and bump plan in ``views/`` are held equal to
+the rebuilt ones by the sign-off run, and the drop maps by ``make
+drop-maps-check``.
+
+=================  =========  ========================================================
+View               Format     Content
+=================  =========  ========================================================
+Layout             GDS        the routed block with its bump pads (not committed)
+Abstract           LEF        outline, 808 signal pins, obstructions on M1 to M9, the
+                              pads as VDD and VSS pins on M9 (``views/``)
+Timing model       Liberty    SS, TT and FF, one file per corner (``views/``)
+Netlist            Verilog    the routed netlist, with and without physical-only
+                              cells (not committed)
+Parasitics         SPEF       one file, because one set of RC rules serves every
+                              corner (not committed)
+Constraints        SDC        the ``func`` and ``shift`` modes (``constraints/``)
+Bump plan          CSV        each pad's net, centre and shape (``views/``)
+Drop maps          PNG        the static drop of each rail (``views/``)
+=================  =========  ========================================================
+
+The Liberty models are extracted timing models of the routed block with its
+own parasitics, one per corner, each written in a session with only that
+corner loaded and from ``constraints/capelin_uoc.views.sdc``, which sets no
+driving cell on the clock port. A driving cell there would be counted into
+every arc of the model. The chip must time the block with the model of the
+corner that it analyses, with its own input slews and output loads, and with
+the clock at ``clk`` as its own tree delivers it. The model's port arcs
+include the block's clock insertion delay. The macros inside the block have
+typical-only models, so every arc that passes through a macro is an
+estimate at SS and FF.
+
+The abstract serves placement and routing of the chip. The chip's power
+connection is made through the bumps and not through the abstract's pins.
+

@@ -8,8 +8,11 @@ Capelin-UOC Interface Specification
 Capelin-UOC connects to the branch predictor, the decoder and the flush logic
 on its west edge and to rename on its east edge. Its ports are listed in the
 following table. The budget is the external input or output delay in
-functional mode, and every port has 2.0 ns in shift mode. Every output is
-driven from a register, except ``scan_out`` before the chains are stitched.
+functional mode, taken from the mean clock arrival of the block's registers,
+and every port has 2.0 ns in shift mode. Every register on a port path lies
+within 58.8 ps (5% of the period) of that mean. Every output is driven from a
+register through a port buffer. ``scan_out`` is tied low in the RTL and is
+driven by the last flop of its chain once the chains are stitched.
 
 ====================  ===  =====  ====  ======  ==========================================================
 Name                  Dir  Width  Edge  Budget  Meaning
@@ -32,13 +35,15 @@ Name                  Dir  Width  Edge  Budget  Meaning
 ``rn_valid[5:0]``     out  6      east  470 ps  ops in lanes 0 to 5, thermometer from lane 0
 ``rn_op[383:0]``      out  384    east  470 ps  op of lane i in bits [64i+63:64i]
 ``rn_credit[2:0]``    in   3      east  470 ps  credits returned in this cycle, 0 to 6
-``scan_en``           in   1      west          scan enable, 0 in functional mode
-``scan_in[15:0]``     in   16     west          scan chain inputs (unread in RTL)
-``scan_out[15:0]``    out  16     west          scan chain outputs (tied low in RTL)
+``scan_en``           in   1      west  530 ps  scan enable, held at 0 in functional mode
+``scan_in[15:0]``     in   16     west  530 ps  scan chain inputs (unread in RTL)
+``scan_out[15:0]``    out  16     west  530 ps  scan chain outputs (tied low in RTL)
 ====================  ===  =====  ====  ======  ==========================================================
 
 The drivers of the inputs are taken as ``BUFx4_ASAP7_75t_L`` and the loads of
-the outputs as 10 fF.
+the outputs as 10 fF. Every signal pin is on M4. The supply pins ``VDD`` and
+``VSS`` are the 15 bump pads on M9 ("Capelin-UOC Specification", section
+9.1).
 
 2 Conventions
 =============

@@ -530,12 +530,10 @@ A second request may be raised in the cycle after the first is accepted.
 -----------
 
 The outline is a rectangle 1.6 times as wide as it is high, sized for 48%
-utilization at the floorplan. The figures below are estimates until the first
-synthesis, and the floorplan script prints the final ones. Utilization counts
-every flop at its scan-flop area (``SDFHx1`` is 0.3645 um2 against 0.2916 for
-``DFFHQNx1``), the tap cells and the macros, over the core. Repair, hold
-buffers and the clock tree add to it afterwards, and the final figure is
-recorded beside it.
+utilization at the floorplan. Utilization counts every flop at its scan-flop
+area (``SDFHx1`` is 0.3645 um2 against 0.2916 for ``DFFHQNx1``), the tap cells
+and the macros, over the core. Repair, hold buffers and the clock tree add to
+it afterwards.
 
 The macro area is fixed by the kit's abstracts:
 
@@ -543,89 +541,125 @@ The macro area is fixed by the kit's abstracts:
 * six data macros of 16.720 x 84.000 um, 8,426.9 um2,
 * 9,129.1 um2 in all.
 
-The core area is (A_cells + 9,129.1) / 0.48. The core is set 2 um in from the
-outline on every side, so an outline of height h and width 1.6h satisfies
-(1.6h - 4)(h - 4) = core area. Width and height are then rounded to the site
-(0.054 um) and row (0.270 um) grid.
+The core area is (A_cells + 9,129.1) / (0.48 - d), where d is the tap density
+of a trial outline without macros. The core is set 2.16 um in from the
+outline on every side, a whole number of rows, sites and M4 and M5 tracks, so
+an outline of height h and width 1.6h satisfies (1.6h - 4.32)(h - 4.32) = core
+area. The core is then rounded to the row (0.270 um) and site (0.054 um) grid.
+The floorplan script computes all of this from the netlist at every run.
 
-The derivation is given in the following table, with the estimate of 7,000
-um2 of cells and the column for the floorplan script's figures.
+The plan's estimate and the built figures are compared in the following
+table. The built column is printed by the floorplan stage of the committed
+flow on the synthesized netlist of synth-2 (46,008 cells, 5,881 flops,
+``UOQ_DEPTH`` 32). make-3 built the same floorplan database.
 
-=========================  ================  ================
-Figure                     Estimate          Synthesis at 32
-=========================  ================  ================
-Cell area, scan-replaced   7,000 um2         6,381.8 um2
-Taps and end caps          not estimated     86.2 um2
-Core area                  33,600 um2        32,516 um2
-Outline (w x h)            237 x 148 um      233.712 x 146.070 um
-Core (w x h)               233 x 144 um      229.392 x 141.750 um
-Utilization                48%               47.97%
-Bumps (VDD, VSS)           15 (8, 7)         15 (8, 7)
-=========================  ================  ================
+=========================  ==================  ======================
+Figure                     Plan estimate       Built (make-3)
+=========================  ==================  ======================
+Cell area, scan-replaced   7,000 um2           6,381.8 um2
+Trial tap density          not estimated       0.31%
+Taps and end caps          not estimated       150.8 um2
+Core area                  33,600 um2          32,516.3 um2
+Outline (w x h)            237 x 148 um        233.712 x 146.070 um
+Core (w x h)               233 x 144 um        229.392 x 141.750 um
+Utilization                48%                 48.17%
+Bumps (VDD, VSS)           15 (8, 7)           15 (8, 7)
+=========================  ==================  ======================
 
-The floorplan script computes these figures from the netlist at every run.
-The right-hand column is from the synthesis of run synth-2 (46,008 cells,
-``UOQ_DEPTH`` 32). The core margin is 2.16 um, a whole number of rows,
-sites and M4 and M5 tracks.
+The outline was fixed at RTL freeze. The rows kept in the data and compare
+channels (section 6.2) added taps after that without changing the outline,
+because the outline is set from the trial density. Before the closure flow
+kept those rows, the taps took 86.2 um2 and utilization was 47.97%
+(signoff-1). On eco-4's final database the cells and macros take 16,230 um2,
+49.9% of the core (signoff-8).
 
 6.2 Regions
 -----------
 
 Data flows from west to east. The rename ports are on the east edge and every
-other port is on the west edge. The regions of the first floorplan are listed
-in the following table, in core coordinates for the estimated outline (x from
-the west edge, y from the south edge). The script scales them to the final
-core.
+other port is on the west edge. The regions of the built floorplan are listed
+in the following table, in outline coordinates (x from the west edge, y from
+the south edge). The core runs from 2.16 to 231.55 um in x and from 2.16 to
+143.91 um in y.
 
-=====================  ========================  =================================================================
-Region                 Place (um)                Contents
-=====================  ========================  =================================================================
-Data macro row         x 55 to 197, y 0 to 84    three pairs, D(k) flipped (MY, pins east), a 12 um channel, D(k+3)
-                                                 unflipped (R0, pins west)
-Tag cluster            x 10 to 52, y 15 to 60    two columns of four tag macros, the west column MY and the east
-                                                 column R0, facing a 10 um compare channel
-West logic             x 0 to 55                 line builder, FTQ, configuration, PLRU, valid bits, miss and
-                                                 delivery control, decoder input register
-Band over the macros   x 55 to 197, y 84 to top  bank select at each channel mouth, fill buffer (west part), queue
-                                                 storage and write crossbar
-East strip             x 197 to the east edge    read crossbar, rename output register, credit counter
-=====================  ========================  =================================================================
+=====================  ================================  ======================================================
+Region                 Place (um)                        Contents
+=====================  ================================  ======================================================
+Tag cluster            x 20.24 to 59.56, y 35.95 to      two columns of four tag macros at a 10.032 um pitch,
+                       72.05                             ways 0 to 3 in the west column (MY) and ways 4 to 7 in
+                                                         the east column (R0), facing the compare channel
+Compare channel        x 34.87 to 44.93, y 35.95 to      tag compare of every way (inclusive region at
+                       72.05                             legalization)
+Data macro row         x 59.56 to 196.43, y 2.16 to      three pairs, D(k) mirrored (MY, pins east), a 12 um
+                       86.16                             channel, D(k+3) unmirrored (R0, pins west)
+West logic             x 2.16 to 59.56, outside the      line builder, FTQ, configuration, PLRU, valid bits,
+                       tag cluster                       miss and delivery control, decoder input register
+Band over the macros   x 59.56 to 196.43, y 88.16 to     bank select at each channel mouth, fill buffer (west
+                       143.91                            part), queue storage and write crossbar
+East strip             x 196.43 to 231.55 (35.12 wide)   read crossbar, rename output register, credit counter
+=====================  ================================  ======================================================
+
+The data pairs lie at x 59.62, 105.27 and 150.92 um (D0, D1, D2) with their
+channels at x 76.34, 121.99 and 167.64 um. The pin-less backs of the pairs
+abut each other and the east tag column, so no rows are left between them.
+The floorplan script stops when the east strip would be narrower than 16 um.
+
+The tag cluster lies 18 um in from the west core edge, between the VDD bump at
+(25, 25) and the VSS bump at (25, 75), with its centre 4 um north of their
+midpoint. The M9 lattice gives VSS one strap to VDD's two in that column, and
+the offset balances the two rails' drop (drop run 6).
 
 Each data pair's channel carries both banks' pins for ops 2k and 2k+1, so the
 bank select and the write-data fan-out sit at the channel mouth. The data
 macros' pins are on the M4 side that faces the channel and span 0 to 84 um of
 its height. The tag macros share their address, and all 224 read bits converge
-on the compare channel. The decoder bus (256 bits) enters at the upper part of
-the west edge and runs east along the band to the queue and the fill buffer.
-The fetch-block and miss-request pins sit on the lower part of the west edge,
-beside the FTQ and the tag cluster. Macros keep 2 um halos, and the channel
-mouths get soft placement blockages so that logic does not crowd them.
+on the compare channel. Macros keep 2 um halos.
 
-The data channels and the compare channel hold rows between the halos (8 um
-and 6 um wide), each with a tap at both ends. A soft blockage covers every
-data channel over its whole height, so global placement leaves it empty and
-its rows take the repeaters that repair puts on the nets to the lower macro
-pins. The compare of each way, which is the first three logic levels behind
-the tag macros' read ports (281 cells, 41 um2), is held in the compare
-channel's rows by an inclusive region during legalization.
+Soft blockages keep global placement out of every data channel over its whole
+height and 6 um above the macro row (y 2.16 to 94.16 um), and out of 6 um at
+each end of the compare channel. The data channels and the compare channel
+still hold rows between the halos (8 and 6 um wide), each with a tap at both
+ends, so the legalizer can put the repeaters of the nets to the lower macro
+pins there. The compare of each way, which is the first three logic levels
+behind the tag macros' read ports (281 cells), is moved into the compare
+channel's rows and held there by an inclusive region during legalization.
+Global placement does not see that region, because the placer diverged with
+it (place-7). The other logic is placed without fences, so the contents column
+gives the data flow's intent and not a constraint. Legalization keeps one free
+site on each side of every cell, because droute-6 without that padding ended
+its first pass with 41,093 violations against 22,620 for droute-7 with it.
 
 6.3 Pins
 --------
 
-The west edge holds 415 signal pins and the east edge 393, as the following
-table shows. At the M4 pitch of 0.048 um a 144 um edge has about 3,000
-tracks, so the pins take about one track in seven on one layer.
+Every signal pin is a 0.192 x 0.024 um shape on M4 at the outline, spread
+evenly within its group. The groups are given in the following table.
 
-=====  =======================================================================  =====
-Edge   Ports                                                                    Pins
-=====  =======================================================================  =====
-West   ``clk``, ``rst_n``, ``fb_*`` (66), ``mr_*`` (51), ``dec_*`` (261),       415
-       ``flush_*`` (2), ``scan_*`` (33)
-East   ``rn_valid`` (6), ``rn_op`` (384), ``rn_credit`` (3)                      393
-=====  =======================================================================  =====
+=====  =======================================================  =====  ==================
+Edge   Ports                                                    Pins   Span in y (um)
+=====  =======================================================  =====  ==================
+West   ``clk``, ``rst_n``, ``fb_*`` (66), ``mr_*`` (51)         119    23.95 to 84.14
+West   ``dec_*`` (261)                                          261    90.14 to 133.92
+West   ``flush_*`` (2), ``scan_*`` (33)                         35     135.89 to 142.90
+East   ``rn_op[191:0]``, ``rn_credit`` (3), ``rn_valid`` (6),    393    3.17 to 142.90
+       ``rn_op[383:192]``
+=====  =======================================================  =====  ==================
+
+The west edge holds 415 signal pins and the east edge 393. The fetch-block
+and miss-request pins sit beside the FTQ and the tag cluster. The decoder bus
+enters level with the band above the data row, which carries it east to the
+queue and the fill buffer. The rename valid and credit pins sit at mid-edge
+(y 71.62 to 74.45 um) among the op lanes, so that their port registers join
+the same clock-tree leaves as the op registers. At the bottom of the edge,
+beside the data macros, they were clocked up to 110 ps late (cts-1). The west
+pins span about 2,480 M4 tracks at the 0.048 um pitch, so they take about one
+track in six.
 
 7 Clocks and modes
 ==================
+
+7.1 Modes
+---------
 
 There is one clock port. The chip's clock controller gives ``clk`` the core
 clock in operation and the tester's 100 MHz shift clock during scan shift, so
@@ -639,38 +673,93 @@ Mode       SDC clock     Period      Case analysis    Uncertainty (setup, hold)
 ``shift``  ``scan_clk``  10.0 ns     ``scan_en`` 1    35 ps, 8 ps
 =========  ============  ==========  ===============  =========================
 
-Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
-on cells and nets. The macro Liberty models are typical-only, so a further 10%
-derate is taken on macro arcs, and every figure that rests on them is an
-estimate. In shift mode every port has a 2.0 ns budget.
+Both modes are timed at SS (0.63 V, 100 C), TT and FF, with 5% OCV on cells
+and nets. The macro Liberty models are typical-only, so their cell arcs take a
+10% derate, and every figure that rests on them is an estimate. The external
+delays are set against the mean clock arrival of the block's registers at
+each corner, so they exclude the tree's insertion delay. Every register on a
+port path must then lie within 5% of the period (58.8 ps) of that mean. In
+shift mode every port has a 2.0 ns budget. The flow's own SDC leaves
+``scan_en`` free, so that placement and repair also see the shift paths and
+fix their hold.
+
+7.2 Clock tree
+--------------
+
+The clock is set at the clock-tree stage and its repair, and is not edited
+after them.
+The SRAM clock pins are first taken off the root net, and the builder then
+works on the root net alone with ``BUFx8`` and ``BUFx12`` buffers. Every clock
+gate is thereby a leaf of the tree and drives its registers directly (section
+8). The two stages then do the following:
+
+1. The trunk of the ungated registers is trimmed or extended until the mean
+   clock arrival of the gated registers at SS lies within 8 ps of the
+   ungated mean.
+2. A leaf buffer more than 10 um from the centre of its flops is moved there.
+3. Each SRAM gets a ``BUFx12`` of its own beside its clock pin, fed one level
+   above the nearest leaf of the register tree. The early SRAM clock eases the
+   50 ps hold at the SRAM inputs.
+4. Sinks above 58 ps of clock slew at SS and more than 15 um from their
+   driver get a ``BUFx4`` of their own. Port registers more than 48 ps late
+   move one level up the tree, and those more than 48 ps early get ``BUFx2``
+   delay stages. This step runs in the tree repair, before setup and hold
+   repair.
+
+The ECO on the routed database makes no clock edit. Its changed nets have no
+parasitics in that session, and in make-3 its moves of eleven rename port
+registers left them up to 80.1 ps from the mean and hold at -15.0 ps at FF.
+The built tree is described in the following table.
+
+=============================================  ==========  ==========  ==================
+Figure                                         Built       Limit       Run
+=============================================  ==========  ==========  ==================
+Port registers from the flop mean, SS          50.9 ps     58.8 ps     signoff-8
+Clock-pin slew, TT                             51.0 ps     60 ps       signoff-8
+Flop skew, SS                                  91.0 ps     none        signoff-8
+Gated minus ungated mean, SS / FF              +0.7 ps /   none        groute-10
+                                               +0.4 ps
+Clock gates (66 in the RTL)                    969         none        make-3, eco-4
+Worst and 20th-worst gating check, SS          +11.4 ps,   0           eco-4 (flow
+                                               +26.1 ps                extraction)
+=============================================  ==========  ==========  ==================
 
 8 Scan and clock gating
 =======================
 
 Every flop is a scan flop. ``SDFHx*`` has only a QN output, so chains invert.
-The 16 chains are stitched by placement order after global placement and are
-balanced to within one flop. Every flop is on the rising edge, so no chain
-changes edge and no lock-up latch is needed. The flop count is estimated at
-about 5,600 (valid bits 512, PLRU 448, FTQ about 900, queue 1,536 at 24
-entries, fill buffer about 880, the rest in the port and pipeline registers),
-which gives chains of about 350 flops and 3.5 us of shift per pattern. The
-count is to be measured at synthesis.
+Every flop is on the rising edge, so no chain changes edge and no lock-up
+latch is needed. The block has 5,881 flops (synth-2), against a pre-synthesis
+estimate of about 5,600 at a queue of 24 entries. The 16 chains are stitched
+after global placement. The flops are cut by height into 16 horizontal strips
+of 367 or 368 flops (nine of 368), matched to the ``scan_in`` pins in order,
+and each chain runs east along the lower half of its strip and back west
+along the upper half, so both of its ends lie near its own ports. One pattern
+shifts in 368 cycles, 3.68 us at 100 MHz. The shift simulation passed through
+every chain of eco-4's final netlist (own-8).
 
 Every register bank of 32 bits or more that is written under an enable sits
-behind ``uoc_clock_gate`` (``ICGx1_ASAP7_75t_L``), whose test enable is
-``scan_en``. Placement spreads a bank along the bit lanes (a queue entry's 64
-registers lie across about 135 x 95 um), so after placement each gate is
-cloned once for every group of at most 16 of its registers within 40 um
-(half perimeter). Each clone sits at its group's centre and drives the group
+behind ``uoc_clock_gate`` (``ICGx1_ASAP7_75t_L`` in the RTL), whose test enable
+is ``scan_en``. Placement spreads a bank along the bit lanes (a queue entry's
+64 registers lie across about 135 x 95 um), so after placement each gate is
+cloned once for every group of at most 16 of its registers within 40 um (half
+perimeter). Each clone sits at its group's centre and drives the group
 directly, an ``ICGx3`` for up to 6 registers and an ``ICGx5`` above. The
 clones share the enable and the test enable, and equivalence proves them as
-enables. The tree builder puts the gates on a tree of its own, and the
-registers' trunk is then trimmed or extended until the gated registers'
-mean clock arrival at SS is within half a buffer stage of the ungated
-registers' mean. The macro wrappers hold ``ce_in`` low while ``scan_en`` is high,
-so no macro is read or written during shift. LVT is the main threshold. SLVT
-is used only on paths that need it and stays at or below 25% of cells, which
-the project's own script measures.
+enables. The 66 gates of the RTL became 969 (make-3). Each enable now runs to
+every clone of its gate, which costs the gating checks the wire that the gated
+tree carried before.
+
+Hold at FF is repaired with a 12 ps margin at the tree and at global route. A
+scan hop at FF has about 28 ps of clock to output against 13 ps of hold time
+and uncertainty, so a larger margin puts a buffer on nearly every hop. At
+groute-10 the block had 4,205 hold buffers, with 1,611 scan inputs behind one.
+
+The macro wrappers hold ``ce_in`` low while ``scan_en`` is high, so no macro
+is read or written during shift. LVT is the main threshold. SLVT is used only
+on paths that need it and stays at or below 25% of cells, which the project's
+own script measures. The share was 0.9% of 55,095 cells in own-6, and the
+check passed again in own-8.
 
 9 Power grid and bumps
 ======================
@@ -681,12 +770,13 @@ the project's own script measures.
 Supply enters from bumps on a 50 um pitch, starting at (25, 25) um from the
 outline's lower-left corner. A bump is VDD where its column and row indices
 add to an even number, so (25, 25) is VDD, and VSS elsewhere. Each bump is a
-16 x 16 um landing pad on M9 and must lie inside the outline, so the number of
-columns is floor((w - 33) / 50) + 1 and the number of rows floor((h - 33) /
-50) + 1. With the outline at 1.6:1, five columns and three rows hold for
-heights from 145.6 um to 176.9 um, that is, for cell areas from about 6,400 to
-14,000 um2. The estimate lies in that range, so the block has 15 bumps, eight
-VDD and seven VSS, listed in the following table.
+16 x 16 um landing pad on M9, made of three 3.9 um M9 fingers, and must lie
+inside the outline, so the number of columns is floor((w - 33) / 50) + 1 and
+the number of rows floor((h - 33) / 50) + 1. With the outline at 1.6:1, five
+columns and three rows hold for heights from 145.6 um to 176.9 um. The built
+outline is 146.070 um high and 233.712 um wide, 0.71 um wider than the fifth
+column needs, so the block has 15 bumps, eight VDD and seven VSS, listed in
+the following table.
 
 ========  ===========  ===========  ===========  ===========  ===========
 Row (y)   x 25         x 75         x 125        x 175        x 225
@@ -697,22 +787,52 @@ Row (y)   x 25         x 75         x 125        x 175        x 225
 ========  ===========  ===========  ===========  ===========  ===========
 
 The pads are the block's only supply pins, and the sign-off IR run is fed
-there and nowhere else.
+there and nowhere else. The pads of the column at x 225 um reach 1.4 um past
+the core, so the M8 and M9 straps run out to the die edge.
 
 9.2 Grid
 --------
 
 The grid is built down from the bumps. The rails alternate along every bump
-row and column, so M9 (vertical) and M8 (horizontal, at most 2.0 um wide by
-the kit's rule) carry interleaved straps of both nets. An M9 strap of one net
-stops short of every pad of the other net, and its pieces are joined through
-M8. M7 straps tie down to M6 and M5, M5 straps over the macros reach their M4
-supply pins, and M1 and M2 carry the followpin rails. Over the macro field the
-straps on M5 to M7 leave at least 75% of the tracks free, because the line
-buses and the write data run there. M8 and M9 carry no signal. The tag
-cluster is the densest load (eight macros in about 700 um2) and lies between
-the VDD bump at (25, 25) and the VSS bump at (25, 75). Strap widths and
-pitches are set from a first drop run and are still to be measured.
+row and column, so M9 and M8 carry interleaved straps of both nets. An M9
+strap of one net stops 1.5 um short of every pad of the other net, and its
+pieces are joined through M8. The straps are given in the following table.
+Pitches are from one strap to the next strap of the same net.
+
+=====  ==========  ==========  =========================================================
+Layer  Width (um)  Pitch (um)  Placement
+=====  ==========  ==========  =========================================================
+M9     3.9         50          eight straps per 50 um: three fingers under each pad
+                               column, at -6.05, 0 and +6.05 um from the bump centre,
+                               and five between the columns, alternating nets
+M8     2.0         6.25        16 straps per 50 um, alternating nets
+M7     0.544       8.333       12 straps per 50 um, alternating nets
+M6     0.288       5.4         pairs of VDD and VSS, 0.096 um apart
+M5     0.12        5.4         pairs of VDD and VSS, 0.072 um apart
+M1,    0.018       0.54        followpin rails on every row
+M2
+=====  ==========  ==========  =========================================================
+
+The rails connect to M5 through a stacked via, and the macros take their
+supply from M5 straps that cross their M4 pins. Over each tag macro a macro
+grid adds M5 at a 1.8 um pitch and 0.16 um M6 at a 2.0 um pitch. The tag
+cluster is the densest load (2.42 mW in each 88 um2 macro), and the denser
+straps there spread its current over more V4 and V5 cuts (drop run 3). M8 and
+M9 carry no signal.
+
+Over the macro field the straps on M5 to M7 must leave at least 75% of the
+tracks free, because the line buses and the write data run there. The
+floorplan stage measures this and stops below the limit. The built grid
+leaves the free tracks given in the following table (floorplan stage of
+make-3).
+
+=====  ==================  ====================
+Layer  Over tag macros     Over data macros
+=====  ==================  ====================
+M5     80.3%               93.7%
+M6     76.1%               85.4%
+M7     86.9%               84.7%
+=====  ==================  ====================
 
 9.3 Power and drop limit
 ------------------------
@@ -730,12 +850,26 @@ does (2 x 1.345 pJ per cycle and 0.13 mW of leakage). The sign-off therefore
 adds 1.58 mW to each data macro, which brings all six to 4.0 mW, and nothing
 to the tag macros, whose Liberty power is already above 0.8 mW. Macro power is
 then 6 x 4.0 + 8 x 2.42 = 43.4 mW, and the drop figure is an upper bound. The
-logic power comes from the workload run's activity and is to be measured.
+sign-off power check takes the logic's activity from the bench's workload run.
 
-The 2.4% is first split equally between the bump mesh (M8, M9), the middle
-straps (M5 to M7) and the rails with the macro pins (M1, M2, M4). The split is
-set again from the first drop run. The block is fed directly from its own
-bumps, so the whole 2.4% belongs to this level.
+The block is fed directly from its own bumps, so the whole 2.4% belongs to
+this level. The grid was sized by drop runs against the whole 2.4%, without a
+fixed split between layers. In drop run 4, with M8, M9 and V8 made ideal, the
+drop fell from 1.50% to 0.70% on VDD and from 1.95% to 0.82% on VSS, so about
+half of the drop at the tag cluster lies in the bump mesh. The results are
+given in the following table. Every figure rests on the typical-only macro
+models and is an estimate.
+
+==============  ==========================================  =========  =======  =======
+Run             Database and activity                       Power      VDD      VSS
+==============  ==========================================  =========  =======  =======
+drop run 10     closure flow's floorplan, toggle rate 0.2   65.36 mW   1.50%    1.68%
+signoff-8       eco-4's final database, workload at TT      57.65 mW   1.52%    1.76%
+==============  ==========================================  =========  =======  =======
+
+Drop run 10 puts the worst VDD drop on tag way 3 and the worst VSS drop on tag
+way 0. The workload's power at SS is 55.72 mW (release-1, ``make power-ss``),
+against 57.65 mW at TT.
 
 10 Timing budgets
 =================
@@ -744,9 +878,10 @@ bumps, so the whole 2.4% belongs to this level.
 --------------
 
 The tag stage (L2) is the one-cycle path that the requirement fixes: tag read,
-compare across eight ways and hit-way encode. Its budget at SS, in ps, is
-shown in the following table. The compare is 26 bits wide, because the start
-slot and the op count are compared with the 20-bit partial tag.
+compare across eight ways and hit-way encode. Its budget at SS, derived
+before layout, is shown in the following table in ps. The compare is 26 bits
+wide, because the start slot and the op count are compared with the 20-bit
+partial tag.
 
 ===============================================  ======
 Item                                             ps
@@ -758,12 +893,18 @@ Macro clock to output (218, with 10% derate)     -240
 Wire and buffering into the compare channel      -40
 26-bit compare with valid and enable             -150
 Hit-way encode, mode, FTQ result write           -160
-Slack (estimate)                                 +496
+Slack (derivation)                               +496
 ===============================================  ======
 
+The built path is shorter on slack than the derivation. At groute-10 (flow
+SDC, global-route parasitics) the worst tag path into ``u_ftq`` had +279.3 ps,
+and the worst of all 634 paths from a tag macro to a register had +47.4 ps.
+Fencing the compare into its channel gained the worst tag path 29 to 79 ps
+over make-2, while the path into ``u_ftq`` lost 27 ps.
+
 The fill's write cycle repeats the macro read and the compare and adds the
-victim select and the write enables of four macros. The following table gives
-its estimate.
+victim select and the write enables of four macros. The following table
+gives its derivation.
 
 ===============================================  ======
 Item                                             ps
@@ -774,8 +915,11 @@ Duplicate compare                                -150
 Victim select with mask                          -120
 Write address and enables to four macros         -105
 Macro setup                                      -50
-Slack (estimate)                                 +381
+Slack (derivation)                               +381
 ===============================================  ======
+
+No run reported the write-cycle paths on their own. They are bounded only by
+the block's worst setup slack at sign-off, +10.1 ps (signoff-8).
 
 10.2 Line path
 --------------
@@ -783,7 +927,7 @@ Slack (estimate)                                 +381
 The line path (Q4) is wire-bound. Its 384 bits leave the channels at the
 macro row's upper edge and reach every queue entry in the band, up to about
 185 um away. At about 0.7 ps/um of repeated wire that is near 130 ps. The
-following table gives the estimate.
+following table gives the derivation before layout.
 
 ===============================================  ======
 Item                                             ps
@@ -794,18 +938,26 @@ Channel wire to the mouth (up to 84 um)          -60
 Bank select                                      -40
 Wire across the band (up to 185 um)              -130
 Write crossbar and entry enable                  -150
-Slack (estimate)                                 +466
+Slack (derivation)                               +466
 ===============================================  ======
 
+The derivation did not hold. The placed line write of place-3 (data array to
+queue, 1,634 endpoints) had +13.1 ps with ideal clocks, after repair to a
+zero margin. Note that synthesis maps for the period and recovers area where
+slack is left, so a placed slack does not show how much of the derivation
+the path could have kept.
+
 The placed slow-corner timing must come within 5% of the period before
-routing is tried.
+routing is tried. place-3 met that with +6.7 ps, and place-11 of the
+committed flow with +3.3 ps.
 
 10.3 Port budgets
 -----------------
 
-The external delays of the ports are the specification's limits. What they
-leave inside the block is listed in the following table, before the 35 ps of
-setup uncertainty and about 55 ps of OCV and setup.
+The external delays of the ports are the specification's limits, taken from
+the mean clock arrival of the block's registers (section 7.1). What they leave
+inside the block is listed in the following table, before the 35 ps of setup
+uncertainty and about 55 ps of OCV and setup.
 
 =======================  ==========================  ========  ======  ===========================================
 Interface                Ports                       External  Inside  First logic inside
@@ -821,49 +973,73 @@ Flush                    ``flush_code``              640 ps    536 ps  register
 Reset                    ``rst_n``                   530 ps    646 ps  handshake next state, retiming register
 Rename, output           ``rn_valid``, ``rn_op``     470 ps    706 ps  port register
 Rename, input            ``rn_credit``               470 ps    706 ps  credit counter
+Scan                     ``scan_in``, ``scan_out``   530 ps    646 ps  first and last flop of each chain
 =======================  ==========================  ========  ======  ===========================================
 
 Every output leaves from a register through a port buffer. The drivers are
-``BUFx4_ASAP7_75t_L`` and the loads 10 fF. The longest input path is the raw
-``flush_redirect``, which must cross the block to the ``rn_valid`` register on
-the east edge in about 446 ps. About 160 ps of that is wire, which leaves an
-estimated 250 ps. It gates only the handshake registers, so that it stays off
-the queue pointers and the space checks. The fetch-block input path (sequential test,
-line select and FTQ write) is estimated at 360 ps of its 556 ps. The minimum
-input delay is zero, so hold at FF on the input registers depends on the
-clock tree's insertion delay, and hold buffers on the input paths are expected
-(count to be measured).
+``BUFx4_ASAP7_75t_L`` and the loads 10 fF. The raw ``flush_redirect`` gates
+only the handshake registers, so that it stays off the queue pointers and the
+space checks, and before layout it was taken as the longest input path. The
+built block's worst setup path is a port path of another kind: in signoff-8
+it runs from ``mr_ready`` through ``u_miss`` and ``u_deliver`` to a register
+of ``u_ftq``, at +10.1 ps.
+
+The minimum input delay is zero, so hold at FF on the input registers depends
+on the clock tree's insertion delay, and hold buffers stand on the input
+paths (one behind ``mr_ready`` in that same path). Their number on port paths
+was not counted. The worst hold path at FF in signoff-8 runs from
+``dec_op[176]`` to ``u_dec_in/beat_op[176]``, at +5.1 ps.
 
 11 Sizes and margins
 ====================
 
-The main sizes and their margins are derived in the following table. Figures
-marked as estimates rest on the typical-only macro models or on the plan
-before synthesis.
+The main sizes and their margins are given in the following table, with the
+planned value, its derivation and the built value. Figures that rest on the
+typical-only macro models are estimates.
 
-============================  ===============  ==========================================  ===============
-Size                          Value            Derivation                                  Margin
-============================  ===============  ==========================================  ===============
-Hit latency                   6 or 7 edges     section 3.2                                 1 or 0 edges
-Pass-through latency          3 edges          section 3.2                                 1 edge
-Queue depth                   16 to 32         hit stream needs 12 entries (4.4)           4 or more
-Rename credits                24               6 ops x 4-cycle loop (4.8)                  none
-FTQ                           16 lines         3 cycles per line, 3 held free (2.1)        10 lines
-Tag stage slack               +496 ps          section 10.1                                estimate
-Line path slack               +466 ps          section 10.2                                estimate
-Bumps                         15               section 9.1                                 6,400 to 14,000 um2 of cells
-Macro power for IR            43.4 mW          section 9.3                                 bound, 2.4 x 18.4 mW
-Drop limit                    2.4%             3% / 1.25                                   none
-Utilization                   48%              section 6.1                                 none
-Cells                         about 25,000     section 3.1                                 to be measured
-============================  ===============  ==========================================  ===============
+======================  ==============  ===================================  ===================  ===================
+Size                    Planned         Derivation                           Built                Margin as built
+======================  ==============  ===================================  ===================  ===================
+Hit latency             6 or 7 edges    section 3.2                          7 (signoff-9)        0 edges
+Pass-through latency    3 edges         section 3.2                          3 (signoff-9)        1 edge
+Hit ops per cycle       6               section 4.4                          6 (signoff-9)        none
+Queue depth             16 to 32        hit stream needs 12 entries (4.4)    32                   20 entries
+Rename credits          24              6 ops x 4-cycle loop (4.8)           24                   none
+FTQ                     16 lines        3 cycles per line, 3 held free       16                   10 lines
+                                        (2.1)
+Tag stage slack         +496 ps         section 10.1                         +279.3 ps            the slack, estimate
+                                                                             (groute-10)
+Line path slack         +466 ps         section 10.2                         +13.1 ps (place-3)   the slack, estimate
+Bumps                   15              section 9.1                          15                   0.71 um of width
+Macro power for IR      43.4 mW         section 9.3                          43.4 mW              bound, 2.4 x
+                                                                                                  18.4 mW
+Drop limit              2.4%            3% / 1.25                            1.76% (signoff-8)    0.64 point
+Utilization             48%             section 6.1                          48.17% (make-3)      none
+Cells                   about 25,000    section 3.1                          46,008 (synth-2),    limit 100,000
+                                                                             50,053 placed
+                                                                             (signoff-8)
+======================  ==============  ===================================  ===================  ===================
 
 The layout is closed with margins of its own on the sign-off reading of the
 final database: setup at SS at least +10 ps, hold at FF at least +5 ps and
 the worst signal slew at SS at most 300 ps (the limit is 320 ps). They cover
 the step from one route of a netlist to another, which moved setup by 6 ps
 and slew by 18 ps between two routes of the same netlist (signoff-5 and
-signoff-6), and they ease no limit of the specification.
+signoff-6), and they ease no limit of the specification. The flow aims at
+them with a 25 ps setup margin and a 270 ps slew aim at global route, and a
+5 ps setup margin and a 288 ps slew aim in the ECO. The released database
+meets them as the following table shows.
+
+==================================  ============  ==========  ==========  ===========
+Figure                              Margin        Limit       signoff-8   signoff-6
+==================================  ============  ==========  ==========  ===========
+Setup at SS, func                   +10 ps        0           +10.1 ps    +1.2 ps
+Hold at FF, func                    +5 ps         0           +5.1 ps     +5.6 ps
+Worst signal slew at SS             300 ps        320 ps      285.9 ps    319.4 ps
+Port registers from the flop mean   none          58.8 ps     50.9 ps     40.8 ps
+==================================  ============  ==========  ==========  ===========
+
+Setup and hold clear their margins by 0.1 ps each.
 
 12 Verification
 ===============

@@ -76,6 +76,7 @@ make-3       32      final        +10.4     0           -15.0     0         0   
 eco-4        32      final        +10.4     0           +5.1      -         0       -           make_third.rst
 signoff-8    32      sign-off     +10.1     0           +5.1      -         0       16,230      make_third.rst
 signoff-9    32      sign-off     +10.1     0           +5.1      -         0       16,230      make_third.rst
+release-1    32      sign-off     +10.1     0           +5.1      -         0       16,230      release_first.rst
 xing-1       32      crossings    -         -           -         -         -       -           closure_first.rst
 floorplan-3  32      drop run 10  -         -           -         -         -       -           pdn_drop_runs.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
@@ -125,4 +126,7 @@ project's build folder; its figures are the final stage's. signoff-8 is the
 sign-off command's full run within that ``make signoff`` (failed on the
 record check alone), and signoff-9 the ``--record`` run on the same
 database, with the cell area plus the macros as for signoff-6. own-8 and views-4 are the own scripts and
-hand-off views of eco-4's ``make signoff``.
+hand-off views of eco-4's ``make signoff``. release-1 is
+``make signoff THREADS=12 RELEASE=1`` from a clean clone of ``14deb4c``; its
+figures are the sign-off command's (``--release``), and it failed in its
+last own step (``runs/release_first.rst``).

@@ -10,47 +10,47 @@ two-entry fill buffer. The block is one flat level, `capelin_uoc`, in ASAP7
 at 850 MHz with eight `fakeram7_64x28` tag macros and six `fakeram_256x128`
 data macros, and a power grid built down from the bump map.
 
-![Routed design of eco-4, the ECO of the closure flow (supply mesh and fill hidden)](runs/routed.png)
-
-![Placed design, coloured by unit: queue blue, FTQ red, fill green, tag logic orange, PLRU light orange, macros grey](runs/placement.png)
+![Routed layout of release 1.0 (run release-1; supply mesh and fill hidden)](runs/routed.png)
 
 The specification is `doc/plan.rst`, with the ports and their cycle-exact
 behaviour in `doc/interface.rst`, the review table in `doc/design_review.rst`
-and the integration notes in `doc/integration.rst`.
+and the integration notes in `doc/integration.rst`. The hand-off views are
+in `views/` (`views/README.rst`).
 
 ## Targets and results
 
-The design of the closure flow (commit `d697ca7`) is signed off:
-`make signoff THREADS=12` in the project's checkout went from the routed
-database of droute-7 through the ECO (eco-4), final stage, GDS, own
-scripts, views and the sign-off command (signoff-8), which passed every
-group but the record check, whose file held make-2's figures; the
-`--record` run on the same database (signoff-9) ended `SIGNOFF PASS`, 28
-groups passed, and wrote `runs/signoff.csv`. The routed database is the
-same in content as that of make-3, a `make signoff` from a clean clone of
-`66c70f7` (`runs/make_third.rst`). No single `make signoff` from a clean
-clone has yet ended `SIGNOFF PASS` on this flow (see Status). Figures below
-come from the runs named in the last column (see `runs/runs.rst`).
+Release 1.0 is built from commit `fca5b14` (tag `v1.0` is on the landing
+commit that records it; the later commits change only documents, records
+and the drop maps that the run drew). The sign-off figures come from
+release-1, `make signoff THREADS=12 RELEASE=1` from a clean clone of
+`14deb4c` with an empty build folder, in one sitting of 1 h 21 min. Its
+sign-off command ran with `--release` and ended `SIGNOFF PASS` (30 groups
+passed, nothing open, the record check within its tolerances), and every own
+script passed except its last step, `scripts/power_figures.py`, which
+misread the power check's figures (the check itself passed). `fca5b14`
+fixes that script and nothing else, and release-2, the same command from a
+clean clone of `fca5b14`, is the release run (`runs/release_first.rst`).
+Figures are on the sign-off command's extraction unless noted.
 
 | Target                                   | Limit                | Measured                              | Run            |
 |------------------------------------------|----------------------|---------------------------------------|----------------|
-| Core clock at SS, 5% OCV, extracted      | 1.176 ns, WNS >= 0   | +10.1 ps (closure margin +10)         | signoff-8      |
-| Hold at FF, extracted                    | >= 0                 | +5.1 ps (closure margin +5)           | signoff-8      |
-| Port registers about the mean clock      | within 58.8 ps       | at most 50.9 ps (SS)                  | signoff-8      |
-| Clock-pin slew at TT                     | <= 60 ps             | 51.0 ps                               | signoff-8      |
-| Slew at SS                               | <= 320 ps            | 285.9 ps (closure aim 300)            | signoff-8      |
-| Hit ops per cycle (workload)             | >= 5.99              | 6.00                                  | signoff-8      |
-| Hit latency                              | <= 7 cycles          | 7 (short block), 6 (full line)        | signoff-8      |
-| Decoder pass-through latency             | <= 4 cycles          | 3                                     | signoff-8      |
-| Cells                                    | about 50,000         | 46,008 synthesized, 50,053 placed     | signoff-8      |
+| Core clock at SS, 5% OCV, extracted      | 1.176 ns, WNS >= 0   | +10.1 ps (closure margin +10)         | release-1      |
+| Hold at FF, extracted                    | >= 0                 | +5.1 ps (closure margin +5)           | release-1      |
+| Port registers about the mean clock      | within 58.8 ps       | at most 50.9 ps (SS)                  | release-1      |
+| Clock-pin slew at TT                     | <= 60 ps             | 51.0 ps                               | release-1      |
+| Slew at SS                               | <= 320 ps            | 285.9 ps (closure aim 300)            | release-1      |
+| Hit ops per cycle (workload)             | >= 5.99              | 6.00                                  | release-1      |
+| Hit latency                              | <= 7 cycles          | 7                                     | release-1      |
+| Decoder pass-through latency             | <= 4 cycles          | 3                                     | release-1      |
+| Cells                                    | about 50,000         | 46,008 synthesized, 50,053 placed     | release-1      |
 | SLVT share                               | <= 25%               | 0.9% of 50,053 cells                  | own-8          |
-| Outline                                  | 1.6:1 at 48%         | 233.712 x 146.070 um, 47.97%          | own-8          |
-| Static IR drop per rail (workload power) | <= 2.4%              | 1.52% VDD, 1.76% VSS (estimate)       | signoff-8      |
-| Power, workload at TT                    | none                 | 57.65 mW, 43.5 of it macros (estimate) | signoff-8     |
-| Signal layers                            | M1 to M7             | M2 to M7                              | signoff-8      |
-| Router violations                        | 0                    | 0                                     | eco-4          |
-| LVS (shorts, opens)                      | 0                    | 0 shorts, 0 of 51,049 nets open       | signoff-8      |
-| DRC markers (judged rules)               | 0                    | 0 in 72 of 360 windows                | signoff-8      |
+| Outline                                  | 1.6:1 at 48%         | 233.712 x 146.070 um                  | release-1      |
+| Static IR drop per rail (workload power) | <= 2.4%              | 1.52% VDD, 1.76% VSS (estimate)       | release-1      |
+| Power, workload at TT / SS               | none                 | 57.65 / 55.72 mW, 43.5 of it macros (estimate) | release-1 |
+| Signal layers                            | M1 to M7             | M2 to M7                              | release-1      |
+| Router violations                        | 0                    | 0                                     | release-1      |
+| LVS (shorts, opens)                      | 0                    | 0 shorts, 0 of 51,049 nets open       | release-1      |
+| DRC markers (judged rules)               | 0                    | 0 (default draw)                      | release-1      |
 
 ## Building
 
@@ -78,30 +78,26 @@ of their inputs changes.
 
 ## Status
 
-Figures are from the RTL of commit `f2ef54c` (frozen), the flow of commit
-`d697ca7` and the runs recorded in `runs/` (`runs/make_third.rst` for the
-closure flow's sign-off). `.ci/run` passed on a clean clone of `d697ca7`
-with an empty HOME (25 min 23 s, beside a sign-off run); the later commits
-change views, records, the record file and the `[[rebuilt]]` entries.
+Release 1.0. Figures are from the RTL of commit `f2ef54c` (frozen), the flow
+of commit `fca5b14` and the runs recorded in `runs/` (`runs/release_first.rst`
+for the release runs). `.ci/run` passed on a clean clone of `471ae51` with an
+empty HOME (531 s).
 
-Issue "Closure with margin": sections 1 to 5 and 7 to 10 have landed, and
-the closure margins are met on the sign-off reading of eco-4's database
-(setup +10.1 ps, hold +5.1 ps, slew 285.9 ps). Section 6 is open in part:
-the ECO now routes only the changed nets in sessions of its own
-(`flow/scripts/eco_route.sh`), a clean clone ran to the GDS in 2 h 22 min
-(make-3) and eco-4 from the ECO to sign-off took about 1 h 20 min, but no
-single `make signoff` from a clean clone of the current flow has been run
-to `SIGNOFF PASS`; two builds of one commit are shown equal up to the
-routed database and its extraction (`scripts/compare_builds.py`), not
-after it. The issue stays open until that run.
+Closure with margin: the closure margins are met on the sign-off reading of
+release-1 (setup +10.1 ps, hold +5.1 ps, slew 285.9 ps), a clean clone ran
+the whole `make signoff` in 1 h 21 min, and its sign-off command with
+`--release` ended `SIGNOFF PASS`. release-1's last own step failed on a fault
+of that script, so the one-sitting run with every own script passing is
+release-2 (see `runs/release_first.rst` for its outcome).
 
-Issue "Hand-off views, integration notes and release 1.0": the views of
-eco-4's database are committed with `[[rebuilt]]` entries
-(`views/README.rst`); `scripts/drop_map.py` draws a rail's drop map from
-the sign-off IR run and `signoff/capelin_uoc_power_ss.toml` gives the
-workload's power at SS, neither yet run on the release database. The
-integration notes, the specification as built, the review table and the
-release run have not been done.
+Hand-off and release: the views of the release database are committed with
+`[[rebuilt]]` entries, which release-1 held equal to the views it built; the
+drop maps of both rails are in `views/`; the integration notes, the
+specification and interface as built and the review table name the release
+runs. `runs/signoff.csv` was written by the `--record` run signoff-9 on
+eco-4's database, and release-1's record check found every recorded figure
+equal on its own database; no `--record` run was made on release-1's or
+release-2's database.
 
 The RTL is frozen at `f2ef54c` (specification, section 13). The die outline
 at freeze is 233.712 x 146.070 um, core 229.392 x 141.750 um, within the
@@ -123,19 +119,17 @@ accepted.
 
 Open:
 
-- A `make signoff` from a clean clone of one commit, in one sitting,
-  ending `SIGNOFF PASS` (expected about 3 h 10 min from make-3's and
-  eco-4's stage times), and the repeatability of the ECO and later stages.
+- A `--record` run on the release database (the record file is signoff-9's,
+  on a database that release-1 reproduced figure for figure).
 - The clock-gating checks: 969 checks, worst +11.4 ps and 20th worst
   +26.1 ps at SS on the final database (flow extraction); the FTQ gates'
   enables from `fb_data` run to every clone of their gate.
 - Setup and hold sit 0.1 ps above their closure margins.
 - The sign-off DRC judges 72 of the die's 360 windows per draw; only the
-  default draw was run on eco-4's GDS. make-2's GDS had five draws (175
+  default draw was run on the release GDS. make-2's GDS had five draws (175
   windows) with no marker.
-- Release 1.0: integration notes, specification and review table as built,
-  the release run with `--release` and `--record`, the drop maps and the
-  power at SS on the release database.
+- The IR drop at 1.25 times the workload's power is the measured drop
+  scaled by 1.25, not a run.
 
 Known weaknesses, found by the project's own probes and reading:
 
@@ -159,7 +153,7 @@ Known weaknesses, found by the project's own probes and reading:
   after it, which the protocol forbids the decoder to use. Only an RTL
   assertion would catch such a beat.
 - The default `DEPTH` of `uoc_uop_queue` and `uoc_deliver` is 24, while the
-  top sets 32.
+  top sets 32 (the sub-modules are never used at their default).
 - The pipeline model's progress pass runs at two line keys, where both
   lines fit in one set, so it never reaches a fill into a full set or the
   PLRU choice (three keys did not finish in five minutes). Neither model
