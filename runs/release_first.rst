@@ -92,8 +92,30 @@ reduced to 700 pixels and 64 colours).
 2 release-2
 ===========
 
-release-2 is the release run. Its outcome is given in the README's status
-and in the following section when it has ended.
+release-2 is the release run. It ran in one sitting of 120 minutes, slower
+than release-1 on the same machine (the detailed route took 39 minutes
+against 25 for the same passes and the same violation counts), and every
+step passed::
+
+   signoff: command PASS
+   signoff: drop_maps PASS
+   signoff: power_ss PASS
+   signoff: SIGNOFF PASS capelin_uoc: 30 passed; not applicable: lock, frozen, antenna, levels
+   signoff: every step passed
+
+The sign-off command ran with ``--release`` and its record check passed.
+Of its 95 figures, 94 are equal to release-1's, and the other is the
+bench's simulation time. The power check at SS gave 55.72 mW, as in
+release-1. The committed LEF, Liberty views, bump plan and drop maps are
+byte for byte equal to release-2's (``cmp``).
+
+``scripts/compare_builds.py`` on the build folders of release-1 and
+release-2 found every stage equal, byte for byte or in content, from
+synthesis to the GDS, except the database of the tree repair stage
+(``4_2_cts_repair.odb``), whose content digest differs while the global
+route database read from it is equal in content. What differs in that
+database was not traced. The ECO, the final database, its netlist and
+SPEF and the GDS are equal, so the ECO and later stages are repeatable.
 
 3 What was not run
 ==================

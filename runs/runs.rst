@@ -77,6 +77,7 @@ eco-4        32      final        +10.4     0           +5.1      -         0   
 signoff-8    32      sign-off     +10.1     0           +5.1      -         0       16,230      make_third.rst
 signoff-9    32      sign-off     +10.1     0           +5.1      -         0       16,230      make_third.rst
 release-1    32      sign-off     +10.1     0           +5.1      -         0       16,230      release_first.rst
+release-2    32      sign-off     +10.1     0           +5.1      -         0       16,230      release_first.rst
 xing-1       32      crossings    -         -           -         -         -       -           closure_first.rst
 floorplan-3  32      drop run 10  -         -           -         -         -       -           pdn_drop_runs.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
@@ -129,4 +130,6 @@ database, with the cell area plus the macros as for signoff-6. own-8 and views-4
 hand-off views of eco-4's ``make signoff``. release-1 is
 ``make signoff THREADS=12 RELEASE=1`` from a clean clone of ``14deb4c``; its
 figures are the sign-off command's (``--release``), and it failed in its
-last own step (``runs/release_first.rst``).
+last own step (``runs/release_first.rst``). release-2 is
+the same command from a clean clone of ``fca5b14``, the release run, in
+which every step passed.

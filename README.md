@@ -21,16 +21,16 @@ in `views/` (`views/README.rst`).
 
 Release 1.0 is built from commit `fca5b14` (tag `v1.0` is on the landing
 commit that records it; the later commits change only documents, records
-and the drop maps that the run drew). The sign-off figures come from
-release-1, `make signoff THREADS=12 RELEASE=1` from a clean clone of
-`14deb4c` with an empty build folder, in one sitting of 1 h 21 min. Its
-sign-off command ran with `--release` and ended `SIGNOFF PASS` (30 groups
-passed, nothing open, the record check within its tolerances), and every own
-script passed except its last step, `scripts/power_figures.py`, which
-misread the power check's figures (the check itself passed). `fca5b14`
-fixes that script and nothing else, and release-2, the same command from a
-clean clone of `fca5b14`, is the release run (`runs/release_first.rst`).
-Figures are on the sign-off command's extraction unless noted.
+and the drop maps that the run drew). Its release run, release-2, was
+`make signoff THREADS=12 RELEASE=1` from a clean clone of `fca5b14` with an
+empty build folder, in one sitting of 2 h 0 min: the flow to GDS with its
+ECO, the own scripts, the views, the sign-off command with `--release`
+(`SIGNOFF PASS`, 30 groups passed, nothing open, the record check passed),
+the drop maps and the power check at SS, and every step passed. release-1,
+the same command on `14deb4c`, gave the same figures but failed its last
+own step, `scripts/power_figures.py`, which `fca5b14` fixes. The figures
+below are on the sign-off command's extraction; each was read in release-1
+and is equal in release-2 (`runs/release_first.rst`).
 
 | Target                                   | Limit                | Measured                              | Run            |
 |------------------------------------------|----------------------|---------------------------------------|----------------|
@@ -81,23 +81,24 @@ of their inputs changes.
 Release 1.0. Figures are from the RTL of commit `f2ef54c` (frozen), the flow
 of commit `fca5b14` and the runs recorded in `runs/` (`runs/release_first.rst`
 for the release runs). `.ci/run` passed on a clean clone of `471ae51` with an
-empty HOME (531 s).
+empty HOME (531 s); later commits change `scripts/power_figures.py`, which CI
+does not run, documents, records and the drop maps.
 
-Closure with margin: the closure margins are met on the sign-off reading of
-release-1 (setup +10.1 ps, hold +5.1 ps, slew 285.9 ps), a clean clone ran
-the whole `make signoff` in 1 h 21 min, and its sign-off command with
-`--release` ended `SIGNOFF PASS`. release-1's last own step failed on a fault
-of that script, so the one-sitting run with every own script passing is
-release-2 (see `runs/release_first.rst` for its outcome).
+Closure with margin: closed. A clean clone of `fca5b14` ran the whole
+`make signoff` in one sitting of 2 h 0 min (release-2) and ended
+`SIGNOFF PASS` with every own script passing; the closure margins are met
+(setup +10.1 ps, hold +5.1 ps, slew 285.9 ps). Two clean-clone builds
+(release-1 and release-2) are equal from synthesis to the GDS, the tree
+repair database aside (`runs/release_first.rst`).
 
-Hand-off and release: the views of the release database are committed with
-`[[rebuilt]]` entries, which release-1 held equal to the views it built; the
-drop maps of both rails are in `views/`; the integration notes, the
-specification and interface as built and the review table name the release
-runs. `runs/signoff.csv` was written by the `--record` run signoff-9 on
-eco-4's database, and release-1's record check found every recorded figure
-equal on its own database; no `--record` run was made on release-1's or
-release-2's database.
+Hand-off and release: release 1.0. The views of the release database are
+committed with `[[rebuilt]]` entries, which release-2 held equal to the
+views it built, and the drop maps of both rails are in `views/`, equal to
+release-2's. The integration notes, the specification and interface as
+built and the review table name the release runs. `runs/signoff.csv` was
+written by the `--record` run signoff-9 on eco-4's database, and the record
+checks of release-1 and release-2 found every recorded figure equal; no
+`--record` run was made on a release database.
 
 The RTL is frozen at `f2ef54c` (specification, section 13). The die outline
 at freeze is 233.712 x 146.070 um, core 229.392 x 141.750 um, within the
@@ -120,7 +121,7 @@ accepted.
 Open:
 
 - A `--record` run on the release database (the record file is signoff-9's,
-  on a database that release-1 reproduced figure for figure).
+  on a database that release-2 reproduced figure for figure).
 - The clock-gating checks: 969 checks, worst +11.4 ps and 20th worst
   +26.1 ps at SS on the final database (flow extraction); the FTQ gates'
   enables from `fb_data` run to every clone of their gate.
