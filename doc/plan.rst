@@ -145,7 +145,9 @@ synthesized size are listed in the following table. The estimates add to about
 25,000 cells, against the requirement's figure of about 50,000. The count is
 taken at the first synthesis, ``UOQ_DEPTH`` is then set to come nearest, and
 the planned size is corrected to the measured count. No logic is added to
-reach a size.
+reach a size. The table keeps the first estimate; the measured count at
+``UOQ_DEPTH`` 32 is 46,008 synthesized cells (synth-2) and 50,053 placed
+cells (release-1), as the table of section 11 lists.
 
 ==================  ================  =========================================================  ============
 Module              Instance          Function                                                   Cells (est.)
@@ -1098,7 +1100,7 @@ The faults are listed in the following table.
 Fault                        Broken rule                                             Run
 ===========================  ======================================================  ==========
 ``late_lookup_result``       the victim mask leaves out the lookup result written    ``fill``
-                             at the start of the fill's write cycle
+                             at the edge that ends the fill's tag-read cycle
 ``victim_mask``              the fill victim is taken from every enabled way         ``fill``
 ``request_withdrawn``        a code-write flush withdraws a raised miss request      ``commit``
 ``committed_line_built``     a committed line keeps its fill tag and is built        ``commit``

@@ -12,7 +12,8 @@ SIGNOFF_DIR  := build/signoff
 .PHONY: views signoff power-ss drop-maps drop-maps-check
 
 # RELEASE=1 runs the sign-off command with its release bars (--release):
-# nothing may be open and the faults marked release = true run as well.
+# nothing may be open. No fault of signoff/capelin_uoc.toml is marked
+# release = true, so the release run plants the same faults as any other.
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 POWER_SS      := signoff/capelin_uoc_power_ss.toml
 IR_DIR        := $(SIGNOFF_DIR)/full/ir

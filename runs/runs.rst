@@ -76,6 +76,8 @@ make-3       32      final        +10.4     0           -15.0     0         0   
 eco-4        32      final        +10.4     0           +5.1      -         0       -           make_third.rst
 signoff-8    32      sign-off     +10.1     0           +5.1      -         0       16,230      make_third.rst
 signoff-9    32      sign-off     +10.1     0           +5.1      -         0       16,230      make_third.rst
+own-8        32      own scripts  -         -           -         -         -       -           make_third.rst
+views-4      32      views        -         -           -         -         -       -           make_third.rst
 release-1    32      sign-off     +10.1     0           +5.1      -         0       16,230      release_first.rst
 release-2    32      sign-off     +10.1     0           +5.1      -         0       16,230      release_first.rst
 xing-1       32      crossings    -         -           -         -         -       -           closure_first.rst

@@ -2,8 +2,8 @@
 # clock_fixes.tcl   Far clock sinks and port registers off the mean
 # ==============================================================================
 
-# Sourced by cts_repair.tcl on the built tree and by eco.tcl on the routed
-# database, after the SDC is read with the tree built. It expects $block and
+# Sourced by cts_repair.tcl on the built tree, after the SDC is read with the
+# tree built (eco.tcl does not source it). It expects $block and
 # $dbu, names new cells and nets after $fix_prefix, and leaves in $touched
 # the clock nets whose sinks it moved.
 
