@@ -9,7 +9,7 @@ SHIFT_SDC    := constraints/capelin_uoc.shift.sdc
 VIEW_CORNERS := SS TT FF
 SIGNOFF_DIR  := build/signoff
 
-.PHONY: views signoff power-ss drop-maps drop-maps-check
+.PHONY: views signoff power-ss drop-maps drop-maps-check ir-scaled
 
 # RELEASE=1 runs the sign-off command with its release bars (--release):
 # nothing may be open. No fault of signoff/capelin_uoc.toml is marked
@@ -108,6 +108,45 @@ drop-maps:
 drop-maps-check: drop-maps
 	cmp views/drop_VDD.png $(VIEWS_DIR)/drop_VDD.png
 	cmp views/drop_VSS.png $(VIEWS_DIR)/drop_VSS.png
+
+# ------------------------------------------------------------------------------
+# Drop at 1.25 times the workload's power
+# ------------------------------------------------------------------------------
+
+# The requirements bound the static drop at 3% per rail at 1.25 times the
+# peak workload's power; the specification's limit ir_drop_pct is that budget
+# at the workload's power (3% / 1.25), which the sign-off ir check judges.
+# These two runs solve the grid as built (final database, the bump pads' M9
+# pins as the only sources, pdn_drop.tcl's resistances) with each instance's
+# power from the sign-off power check: at 1.00, to be set beside the sign-off
+# ir figures, and at 1.25, held to 1.25 times the limit. They need the
+# sign-off command's full run, so they follow make signoff as make -j2
+# ir-scaled (side by side, 4 threads each).
+IR_SCALES    := 1.00 1.25
+IR_POWER_TSV := $(SIGNOFF_DIR)/full/power/instances.tsv
+
+# $(call ir_scaled,SCALE)
+define ir_scaled
+$(eval $(call stamp,ir_x$(1),$(FINAL_ODB) $(IR_POWER_TSV) $(SCRIPTS)/ir_scaled_power.tcl $(SCRIPTS)/pdn_drop.tcl $(SIGNOFF_LIMITS),$(1)))
+
+$(REPORT_DIR)/ir_x$(1).rpt: $(STAMP_DIR)/ir_x$(1).sha256
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	IN_ODB=$(FINAL_ODB) INSTANCES_TSV=$(IR_POWER_TSV) POWER_SCALE=$(1) OUT_ODB=$(FLOW_DIR)/ir_x$(1).odb \
+	$(PDN_OPENROAD) $(SCRIPTS)/ir_scaled_power.tcl > $(LOG_DIR)/ir_x$(1)_power.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/ir_x$(1)_power.log; rm -f $$@; exit 1; }
+	limit=$$$$($(PYTHON) -c "print(round($(IR_LIMIT_PCT) * $(1), 4))") && \
+	IN_ODB=$(FLOW_DIR)/ir_x$(1).odb REPORT=$$@ IR_LIMIT_PCT=$$$$limit \
+	POWER_NOTE="$(1) x the sign-off power check's per-instance power ($(IR_POWER_TSV)); limit $(IR_LIMIT_PCT) % x $(1)" \
+	$(PDN_OPENROAD) $(SCRIPTS)/pdn_drop.tcl > $(LOG_DIR)/ir_x$(1).log 2>&1 \
+	  || { grep -v "PSM-0039" $(LOG_DIR)/ir_x$(1).log | tail -20; exit 1; }
+endef
+$(foreach scale,$(IR_SCALES),$(eval $(call ir_scaled,$(scale))))
+
+# A rail over its limit writes the report and fails; the verdicts are read
+# back so that a second call fails too.
+ir-scaled: $(foreach scale,$(IR_SCALES),$(REPORT_DIR)/ir_x$(scale).rpt)
+	@for report in $^; do echo "== $$report"; sed -n '/^Power /,$$p' $$report; done
+	@for report in $^; do grep -q '^Verdict *PASS$$' $$report || { echo "ir-scaled: $$report does not pass"; exit 1; }; done
 
 # ------------------------------------------------------------------------------
 # Sign-off

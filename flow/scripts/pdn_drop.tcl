@@ -213,6 +213,9 @@ puts $channel ""
 puts $channel "Database   $::env(IN_ODB)"
 puts $channel [format "Supply     %.3f V, fed at %d VDD and %d VSS bump pads (M9 pins)" $supply $pads(VDD) $pads(VSS)]
 puts $channel [format "Limit      %.2f %% of the supply per rail" $limit_pct]
+if {[info exists ::env(POWER_NOTE)] && $::env(POWER_NOTE) ne ""} {
+  puts $channel "Power      $::env(POWER_NOTE)"
+}
 puts $channel ""
 puts $channel "Resistance"
 foreach row $resistance_rows {
