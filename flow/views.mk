@@ -124,20 +124,23 @@ drop-maps-check: drop-maps
 # ir-scaled (side by side, 4 threads each).
 IR_SCALES    := 1.00 1.25
 IR_POWER_TSV := $(SIGNOFF_DIR)/full/power/instances.tsv
+IR_REPORT    := $(SIGNOFF_DIR)/full/report.json
 
 # $(call ir_scaled,SCALE)
 define ir_scaled
-$(eval $(call stamp,ir_x$(1),$(FINAL_ODB) $(IR_POWER_TSV) $(SCRIPTS)/ir_scaled_power.tcl $(SCRIPTS)/pdn_drop.tcl $(SIGNOFF_LIMITS),$(1)))
+$(eval $(call stamp,ir_x$(1),$(FINAL_ODB) $(IR_POWER_TSV) $(IR_REPORT) $(SCRIPTS)/ir_scaled_power.tcl $(SCRIPTS)/pdn_drop.tcl signoff/capelin_uoc.limits.toml,$(1)))
 
 $(REPORT_DIR)/ir_x$(1).rpt: $(STAMP_DIR)/ir_x$(1).sha256
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	power_mw=$$$$($(PYTHON) -c "import json; print(json.load(open('$(IR_REPORT)'))['checks']['power']['figures']['power_mw']['value'])") && \
 	IN_ODB=$(FINAL_ODB) INSTANCES_TSV=$(IR_POWER_TSV) POWER_SCALE=$(1) OUT_ODB=$(FLOW_DIR)/ir_x$(1).odb \
-	$(PDN_OPENROAD) $(SCRIPTS)/ir_scaled_power.tcl > $(LOG_DIR)/ir_x$(1)_power.log 2>&1 \
+	POWER_MW=$$$$power_mw MACRO_ADD_MW="$$(MACRO_ADD_MW)" \
+	$$(PDN_OPENROAD) $(SCRIPTS)/ir_scaled_power.tcl > $(LOG_DIR)/ir_x$(1)_power.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/ir_x$(1)_power.log; rm -f $$@; exit 1; }
-	limit=$$$$($(PYTHON) -c "print(round($(IR_LIMIT_PCT) * $(1), 4))") && \
+	limit=$$$$($(PYTHON) -c "print(round($$(IR_LIMIT_PCT) * $(1), 4))") && \
 	IN_ODB=$(FLOW_DIR)/ir_x$(1).odb REPORT=$$@ IR_LIMIT_PCT=$$$$limit \
-	POWER_NOTE="$(1) x the sign-off power check's per-instance power ($(IR_POWER_TSV)); limit $(IR_LIMIT_PCT) % x $(1)" \
-	$(PDN_OPENROAD) $(SCRIPTS)/pdn_drop.tcl > $(LOG_DIR)/ir_x$(1).log 2>&1 \
+	POWER_NOTE="$(1) x the sign-off power check's per-instance power ($(IR_POWER_TSV)); limit $$(IR_LIMIT_PCT) % x $(1)" \
+	$$(PDN_OPENROAD) $(SCRIPTS)/pdn_drop.tcl > $(LOG_DIR)/ir_x$(1).log 2>&1 \
 	  || { grep -v "PSM-0039" $(LOG_DIR)/ir_x$(1).log | tail -20; exit 1; }
 endef
 $(foreach scale,$(IR_SCALES),$(eval $(call ir_scaled,$(scale))))

@@ -4,10 +4,13 @@
 
 # Reads the final database and the per-instance power of the sign-off power
 # check (power/instances.tsv, workload activity, extracted parasitics, TT),
-# multiplies each instance's power by POWER_SCALE and stores it as the
-# pdn_drop_watts property, which pdn_drop.tcl hands to the solver. The run at
-# a scale of 1 reproduces the sign-off ir check's power, and the run at 1.25
-# is the requirement's case of 1.25 times the workload's power.
+# adds the specification's fixed power of each listed macro (MACRO_ADD_MW,
+# master and mW in pairs, as the power check does), multiplies each
+# instance's power by POWER_SCALE and stores it as the pdn_drop_watts
+# property, which pdn_drop.tcl hands to the solver. The unscaled total must
+# equal the power check's power_mw (POWER_MW) within 0.05%, so that the run
+# at a scale of 1 draws the sign-off ir check's power; the run at 1.25 is the
+# requirements' case of 1.25 times the workload's power.
 #
 # Instances that the power file does not list must be physical-only cells
 # (fill, tap, decap and the like, which carry no signal pin); any other
@@ -16,6 +19,22 @@
 set scale $::env(POWER_SCALE)
 if {![string is double -strict $scale] || $scale <= 0} {
   error "ir_scaled_power: POWER_SCALE '$scale' is not a positive number"
+}
+
+set expected_mw $::env(POWER_MW)
+if {![string is double -strict $expected_mw] || $expected_mw <= 0} {
+  error "ir_scaled_power: POWER_MW '$expected_mw' is not a positive number"
+}
+set macro_add $::env(MACRO_ADD_MW)
+if {[llength $macro_add] == 0 || [llength $macro_add] % 2 != 0} {
+  error "ir_scaled_power: MACRO_ADD_MW '$macro_add' is not a list of master and mW pairs"
+}
+foreach {master_name milliwatts} $macro_add {
+  if {![string is double -strict $milliwatts]} {
+    error "ir_scaled_power: macro power '$milliwatts' of $master_name is not a number"
+  }
+  set added_mw($master_name) $milliwatts
+  set added_count($master_name) 0
 }
 
 read_db $::env(IN_ODB)
@@ -97,11 +116,19 @@ proc has_signal_pin {master} {
 set matched 0
 set physical 0
 set stored_watts 0.0
+set unscaled_watts 0.0
+# The database escapes brackets in names (\[), the power file does not.
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  set name [string map {\\ ""} [$inst getName]]
   set master [$inst getMaster]
   if {[info exists power($name)]} {
-    set watts [expr {$power($name) * $scale}]
+    set watts $power($name)
+    if {[info exists added_mw([$master getName])]} {
+      set watts [expr {$watts + $added_mw([$master getName]) * 1e-3}]
+      incr added_count([$master getName])
+    }
+    set unscaled_watts [expr {$unscaled_watts + $watts}]
+    set watts [expr {$watts * $scale}]
     incr matched
     unset power($name)
   } elseif {![has_signal_pin $master]} {
@@ -123,8 +150,21 @@ if {[llength $missing] > 0} {
   error "ir_scaled_power: [llength $missing] listed instances are not in the database, such as [lindex $missing 0]"
 }
 
+foreach master_name [array names added_count] {
+  if {$added_count($master_name) == 0} {
+    error "ir_scaled_power: no instance of $master_name to add macro power to"
+  }
+  puts [format "ir_scaled_power: %.2f mW added to each of %d %s" \
+    $added_mw($master_name) $added_count($master_name) $master_name]
+}
 puts [format "ir_scaled_power: %d instances from the power file (%.3f mW), %d physical-only at 0 W" \
   $matched [expr {$file_watts * 1e3}] $physical]
+puts [format "ir_scaled_power: %.3f mW with the macro adders, power check %.3f mW" \
+  [expr {$unscaled_watts * 1e3}] $expected_mw]
+if {abs($unscaled_watts * 1e3 - $expected_mw) > 5e-4 * $expected_mw} {
+  error [format "ir_scaled_power: the instances carry %.3f mW, the power check reports %.3f mW" \
+    [expr {$unscaled_watts * 1e3}] $expected_mw]
+}
 puts [format "ir_scaled_power: scale %.3f, %.3f mW stored" $scale [expr {$stored_watts * 1e3}]]
 
 write_db $::env(OUT_ODB)
