@@ -80,6 +80,11 @@ own-8        32      own scripts  -         -           -         -         -   
 views-4      32      views        -         -           -         -         -       -           make_third.rst
 release-1    32      sign-off     +10.1     0           +5.1      -         0       16,230      release_first.rst
 release-2    32      sign-off     +10.1     0           +5.1      -         0       16,230      release_first.rst
+release-3    32      sign-off     +10.1     0           +5.1      -         0       16,230      release_second.rst
+ir-1         32      drop x 1.25  -         -           -         -         -       -           release_second.rst
+release-4    32      sign-off     +10.1     0           +5.1      -         0       16,230      release_second.rst
+signoff-10   32      sign-off     +10.1     0           +5.1      -         0       16,230      release_second.rst
+ir-2         32      drop x 1.25  -         -           -         -         -       -           release_second.rst
 xing-1       32      crossings    -         -           -         -         -       -           closure_first.rst
 floorplan-3  32      drop run 10  -         -           -         -         -       -           pdn_drop_runs.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
@@ -133,5 +138,10 @@ hand-off views of eco-4's ``make signoff``. release-1 is
 ``make signoff THREADS=12 RELEASE=1`` from a clean clone of ``14deb4c``; its
 figures are the sign-off command's (``--release``), and it failed in its
 last own step (``runs/release_first.rst``). release-2 is
-the same command from a clean clone of ``fca5b14``, the release run, in
-which every step passed.
+the same command from a clean clone of ``fca5b14``, in which every step
+passed. release-3 is the same command from a clean clone of ``c9aa4e3``,
+and release-4 from a clean clone of ``3e5df9f``, the release run; every
+step of both passed. signoff-10 is the ``--record`` run on release-4's
+database. ir-1 and ir-2 are ``make ir-scaled`` (the grid's drop at 1.00 and
+1.25 times the workload's power) on release-3's and release-4's databases
+(``runs/release_second.rst``).
