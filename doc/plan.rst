@@ -867,7 +867,17 @@ Run             Database and activity                       Power      VDD      
 ==============  ==========================================  =========  =======  =======
 drop run 10     closure flow's floorplan, toggle rate 0.2   65.36 mW   1.50%    1.68%
 signoff-8       eco-4's final database, workload at TT      57.65 mW   1.52%    1.76%
+release-4       release database, workload at TT            57.65 mW   1.52%    1.76%
+ir-2            release database, workload at TT, x 1.00    57.65 mW   1.44%    1.66%
+ir-2            release database, workload at TT, x 1.25    72.06 mW   1.80%    2.07%
 ==============  ==========================================  =========  =======  =======
+
+signoff-8 and release-4 are the sign-off ``ir`` check. ir-2 is ``make
+ir-scaled`` (OpenROAD's solver on the release database, fed at the bump
+pads only, each instance's power from the sign-off power check), whose
+layer resistances come from the platform's RC files; it reads 5 to 6% below
+the sign-off check at the same power. At 1.25 times the power the sign-off
+figures scale to 1.91% and 2.20%, within the requirement's 3%.
 
 Drop run 10 puts the worst VDD drop on tag way 3 and the worst VSS drop on tag
 way 0. The workload's power at SS is 55.72 mW (release-1, ``make power-ss``),

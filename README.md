@@ -10,7 +10,7 @@ two-entry fill buffer. The block is one flat level, `capelin_uoc`, in ASAP7
 at 850 MHz with eight `fakeram7_64x28` tag macros and six `fakeram_256x128`
 data macros, and a power grid built down from the bump map.
 
-![Routed layout of release 1.0 (run release-1; supply mesh and fill hidden)](runs/routed.png)
+![Routed layout of release 1.0 (drawn from release-1, whose figures and views release-4 equals; supply mesh and fill hidden)](runs/routed.png)
 
 The specification is `doc/plan.rst`, with the ports and their cycle-exact
 behaviour in `doc/interface.rst`, the review table in `doc/design_review.rst`
@@ -19,38 +19,39 @@ in `views/` (`views/README.rst`).
 
 ## Targets and results
 
-Release 1.0 is built from commit `fca5b14` (tag `v1.0` is on the landing
-commit that records it; the later commits change only documents, records
-and the drop maps that the run drew). Its release run, release-2, was
-`make signoff THREADS=12 RELEASE=1` from a clean clone of `fca5b14` with an
-empty build folder, in one sitting of 2 h 0 min: the flow to GDS with its
-ECO, the own scripts, the views, the sign-off command with `--release`
-(`SIGNOFF PASS`, 30 groups passed, nothing open, the record check passed),
-the drop maps and the power check at SS, and every step passed. release-1,
-the same command on `14deb4c`, gave the same figures but failed its last
-own step, `scripts/power_figures.py`, which `fca5b14` fixes. The figures
-below are on the sign-off command's extraction; each was read in release-1
-and is equal in release-2 (`runs/release_first.rst`).
+Release 1.0 is built from commit `3e5df9f`. Its release run, release-4,
+was `make signoff THREADS=12 RELEASE=1` from a clean clone of `3e5df9f`
+with an empty build folder, in one sitting of 3 h 20 min: the flow to GDS
+with its ECO, the own scripts, the views, the sign-off command with
+`--release` (`SIGNOFF PASS`, 30 groups passed, nothing open, the record
+check passed), the drop maps and the power check at SS, and every step
+passed. signoff-10, the `--record` run on release-4's database, wrote a
+`runs/signoff.csv` byte for byte equal to the committed one. The figures
+below are on the sign-off command's extraction; each was read in release-4
+and is equal in release-1 to release-3 (`runs/release_second.rst`,
+`runs/release_first.rst`). Tag `v1.0` is on the commit that lands these
+records; the later commits of this landing change only documents.
 
 | Target                                   | Limit                | Measured                              | Run            |
 |------------------------------------------|----------------------|---------------------------------------|----------------|
-| Core clock at SS, 5% OCV, extracted      | 1.176 ns, WNS >= 0   | +10.1 ps (closure margin +10)         | release-1      |
-| Hold at FF, extracted                    | >= 0                 | +5.1 ps (closure margin +5)           | release-1      |
-| Port registers about the mean clock      | within 58.8 ps       | at most 50.9 ps (SS)                  | release-1      |
-| Clock-pin slew at TT                     | <= 60 ps             | 51.0 ps                               | release-1      |
-| Slew at SS                               | <= 320 ps            | 285.9 ps (closure aim 300)            | release-1      |
-| Hit ops per cycle (workload)             | >= 5.99              | 6.00                                  | release-1      |
-| Hit latency                              | <= 7 cycles          | 7                                     | release-1      |
-| Decoder pass-through latency             | <= 4 cycles          | 3                                     | release-1      |
-| Cells                                    | about 50,000         | 46,008 synthesized, 50,053 placed     | release-1      |
-| SLVT share                               | <= 25%               | 0.9% of 50,053 cells                  | own-8          |
-| Outline                                  | 1.6:1 at 48%         | 233.712 x 146.070 um                  | release-1      |
-| Static IR drop per rail (workload power) | <= 2.4%              | 1.52% VDD, 1.76% VSS (estimate)       | release-1      |
-| Power, workload at TT / SS               | none                 | 57.65 / 55.72 mW, 43.5 of it macros (estimate) | release-1 |
-| Signal layers                            | M1 to M7             | M2 to M7                              | release-1      |
-| Router violations                        | 0                    | 0                                     | release-1      |
-| LVS (shorts, opens)                      | 0                    | 0 shorts, 0 of 51,049 nets open       | release-1      |
-| DRC markers (judged rules)               | 0                    | 0 (default draw)                      | release-1      |
+| Core clock at SS, 5% OCV, extracted      | 1.176 ns, WNS >= 0   | +10.1 ps (closure margin +10)         | release-4      |
+| Hold at FF, extracted                    | >= 0                 | +5.1 ps (closure margin +5)           | release-4      |
+| Port registers about the mean clock      | within 58.8 ps       | at most 50.9 ps (SS)                  | release-4      |
+| Clock-pin slew at TT                     | <= 60 ps             | 51.0 ps                               | release-4      |
+| Slew at SS                               | <= 320 ps            | 285.9 ps (closure aim 300)            | release-4      |
+| Hit ops per cycle (workload)             | >= 5.99              | 6.00                                  | release-4      |
+| Hit latency                              | <= 7 cycles          | 7                                     | release-4      |
+| Decoder pass-through latency             | <= 4 cycles          | 3                                     | release-4      |
+| Cells                                    | about 50,000         | 46,008 synthesized, 50,053 placed     | release-4      |
+| SLVT share                               | <= 25%               | 0.9% of 50,053 cells                  | release-4      |
+| Outline                                  | 1.6:1 at 48%         | 233.712 x 146.070 um                  | release-4      |
+| Static IR drop per rail (workload power) | <= 2.4%              | 1.52% VDD, 1.76% VSS (estimate)       | release-4      |
+| Static IR drop at 1.25 x workload power  | <= 3%                | 1.80% VDD, 2.07% VSS (own run); 1.91%, 2.20% scaled from sign-off | ir-2 |
+| Power, workload at TT / SS               | none                 | 57.65 / 55.72 mW, 43.5 of it macros (estimate) | release-4 |
+| Signal layers                            | M1 to M7             | M2 to M7                              | release-4      |
+| Router violations                        | 0                    | 0                                     | release-4      |
+| LVS (shorts, opens)                      | 0                    | 0 shorts, 0 of 51,049 nets open       | release-4      |
+| DRC markers (judged rules)               | 0                    | 0 (166 of 360 windows, four draws)    | release-3, -4  |
 
 ## Building
 
@@ -72,6 +73,7 @@ signoff/capelin_uoc.toml` counts as signed off.
 | `make formal`      | k-induction proof that a data read never meets a miss accept     |
 | `make model`       | the two Murphi models and the pipeline model's progress pass (outside CI) |
 | `make pdn-drop`    | static drop of the floorplan's power grid at the workload's power |
+| `make ir-scaled`   | after `make signoff`: drop of the grid as built at 1.00 and 1.25 times the sign-off power check's instance power |
 
 Stages write to `build/`, each saving a database, and rerun when the content
 of their inputs changes.
@@ -79,26 +81,30 @@ of their inputs changes.
 ## Status
 
 Release 1.0. Figures are from the RTL of commit `f2ef54c` (frozen), the flow
-of commit `fca5b14` and the runs recorded in `runs/` (`runs/release_first.rst`
-for the release runs). `.ci/run` passed on a clean clone of `471ae51` with an
-empty HOME (531 s); later commits change `scripts/power_figures.py`, which CI
-does not run, documents, records and the drop maps.
+of commit `3e5df9f` and the runs recorded in `runs/` (`runs/release_second.rst`
+for the release run release-4, the record run signoff-10 and the drop runs
+at 1.25 times the power). `.ci/run` passed on a clean clone of `9ddd111`
+with an empty HOME (1,000 s, beside a DRC draw); the later commits change only documents and
+records.
 
-Closure with margin: closed. A clean clone of `fca5b14` ran the whole
-`make signoff` in one sitting of 2 h 0 min (release-2) and ended
-`SIGNOFF PASS` with every own script passing; the closure margins are met
-(setup +10.1 ps, hold +5.1 ps, slew 285.9 ps). Two clean-clone builds
-(release-1 and release-2) are equal from synthesis to the GDS, the tree
-repair database aside (`runs/release_first.rst`).
+Closure with margin: closed. A clean clone of `3e5df9f` ran the whole
+`make signoff` in one sitting of 3 h 20 min (release-4, beside other runs
+for most of it; release-2 took 2 h 0 min alone) and ended `SIGNOFF PASS`
+with every own script passing; the closure margins are met (setup
++10.1 ps, hold +5.1 ps, slew 285.9 ps). Four clean-clone builds (release-1
+to release-4) gave the same sign-off figures, and release-3 and release-4
+are equal in every stage from synthesis to the GDS.
 
 Hand-off and release: release 1.0. The views of the release database are
-committed with `[[rebuilt]]` entries, which release-2 held equal to the
+committed with `[[rebuilt]]` entries, which release-4 held equal to the
 views it built, and the drop maps of both rails are in `views/`, equal to
-release-2's. The integration notes, the specification and interface as
-built and the review table name the release runs. `runs/signoff.csv` was
-written by the `--record` run signoff-9 on eco-4's database, and the record
-checks of release-1 and release-2 found every recorded figure equal; no
-`--record` run was made on a release database.
+release-4's. `runs/signoff.csv` is what the `--record` run signoff-10
+writes on release-4's database (byte for byte the committed file, first
+written by signoff-9), and release-4's `--release` run compared with it and
+passed. The drop at 1.25 times the workload's power was run on the release
+database (ir-2, `make ir-scaled`): 1.80% VDD and 2.07% VSS against 3%. The
+integration notes, the specification and interface as built and the review
+table name the release runs.
 
 The RTL is frozen at `f2ef54c` (specification, section 13). The die outline
 at freeze is 233.712 x 146.070 um, core 229.392 x 141.750 um, within the
@@ -120,17 +126,19 @@ accepted.
 
 Open:
 
-- A `--record` run on the release database (the record file is signoff-9's,
-  on a database that release-2 reproduced figure for figure).
 - The clock-gating checks: 969 checks, worst +11.4 ps and 20th worst
   +26.1 ps at SS on the final database (flow extraction); the FTQ gates'
   enables from `fb_data` run to every clone of their gate.
 - Setup and hold sit 0.1 ps above their closure margins.
-- The sign-off DRC judges 72 of the die's 360 windows per draw; only the
-  default draw was run on the release GDS. make-2's GDS had five draws (175
-  windows) with no marker.
-- The IR drop at 1.25 times the workload's power is the measured drop
-  scaled by 1.25, not a run.
+- The sign-off DRC judges 72 of the die's 360 windows per draw. Four draws
+  on the release GDS (release-3's, equal to release-4's) covered 166
+  windows with no marker in the judged rules; the other 194 were not
+  checked.
+- The drop run at 1.25 times the power (ir-2) reads 5 to 6% below the
+  sign-off ir check at the same power; the two take their layer
+  resistances from different sources and the difference was not traced.
+  The integration notes budget the larger, scaled sign-off figures (1.91%
+  and 2.20%).
 
 Known weaknesses, found by the project's own probes and reading:
 
@@ -164,7 +172,7 @@ Known weaknesses, found by the project's own probes and reading:
 - The ECO's router, started on the routed database, stops once with
   DRT-1231 on a scan-enable pin (`u_fill/g_entry[0].g_lane[1].stored_op[27]`)
   of a net that the ECO did not touch, in every run so far (eco9-1, make-3,
-  eco-4); `eco_route.sh` clears that net and starts again, which costs about
+  eco-4, release-1 to release-4); `eco_route.sh` clears that net and starts again, which costs about
   12 minutes. Why the pin has no access point inside the router's tile only
   in that session was not traced.
 - The ECO's repair sees changed nets without parasitics (wire-load models),
