@@ -30,7 +30,9 @@ passed. signoff-10, the `--record` run on release-4's database, wrote a
 below are on the sign-off command's extraction; each was read in release-4
 and is equal in release-1 to release-3 (`runs/release_second.rst`,
 `runs/release_first.rst`). Tag `v1.0` is on the commit that lands these
-records; the later commits of this landing change only documents.
+records (`9207884`; it was on `c9aa4e3`, the landing of release-2, until
+the record run on a release database was made); the later commits of this
+landing change only documents.
 
 | Target                                   | Limit                | Measured                              | Run            |
 |------------------------------------------|----------------------|---------------------------------------|----------------|
