@@ -108,12 +108,15 @@ release-3  PASS     72 (70)             80,546 in 16 rules              28 min
 seed 21    PASS     72 (72)             78,769 in 15 rules              24 min
 seed 22    PASS     72 (72)             76,915 in 16 rules              23 min
 seed 23    PASS     72 (72)             77,100 in 16 rules              41 min
+seed 24    PASS     72 (72)             79,835 in 15 rules              18 min
 =========  =======  ==================  ==============================  =======
 
-``scripts/drc_windows.py`` counts 166 distinct windows of the 360 in these
-four draws; the other 194 windows of this GDS have not been checked.
-release-4's GDS is equal to release-3's (section 6), so the draws hold for
-it as well, and its own default draw took the same 70 windows.
+Seed 24 ran on release-4's build folder after release-4 had ended, with
+``-j 4``. ``scripts/drc_windows.py`` counts 183 distinct windows of the 360
+in these five draws; the other 177 windows of this GDS have not been
+checked. release-4's GDS is equal to release-3's (section 6), so the draws
+hold for both, and release-4's own default draw took the same 70 windows as
+release-3's.
 
 4 release-4: the release run
 ============================
@@ -240,9 +243,8 @@ the GDS, the tree repair database of the first pair aside.
 7 What was not run
 ==================
 
-* The DRC deck has run on 166 of the release GDS's 360 windows (four
-  draws); the seed-24 draw on release-4's folder is reported in the README
-  if it ended before the landing.
+* The DRC deck has run on 183 of the release GDS's 360 windows (five
+  draws); the other 177 have not been checked.
 * The ECO route's first attempt stops on the same scan-enable pin
   (DRT-1231) in every build, and the second attempt reroutes with that
   net's wires destroyed; the cause was not traced.

@@ -53,7 +53,7 @@ landing change only documents.
 | Signal layers                            | M1 to M7             | M2 to M7                              | release-4      |
 | Router violations                        | 0                    | 0                                     | release-4      |
 | LVS (shorts, opens)                      | 0                    | 0 shorts, 0 of 51,049 nets open       | release-4      |
-| DRC markers (judged rules)               | 0                    | 0 (166 of 360 windows, four draws)    | release-3, -4  |
+| DRC markers (judged rules)               | 0                    | 0 (183 of 360 windows, five draws)    | release-3, -4  |
 
 ## Building
 
@@ -132,10 +132,10 @@ Open:
   +26.1 ps at SS on the final database (flow extraction); the FTQ gates'
   enables from `fb_data` run to every clone of their gate.
 - Setup and hold sit 0.1 ps above their closure margins.
-- The sign-off DRC judges 72 of the die's 360 windows per draw. Four draws
-  on the release GDS (release-3's, equal to release-4's) covered 166
-  windows with no marker in the judged rules; the other 194 were not
-  checked.
+- The sign-off DRC judges 72 of the die's 360 windows per draw. Five draws
+  on the release GDS (release-3's and release-4's, which are equal)
+  covered 183 windows with no marker in the judged rules; the other 177
+  were not checked.
 - The drop run at 1.25 times the power (ir-2) reads 5 to 6% below the
   sign-off ir check at the same power; the two take their layer
   resistances from different sources and the difference was not traced.
