@@ -33,7 +33,7 @@ CHECK_FLOORPLAN := $(OPENROAD) -python scripts/check_floorplan.py \
 
 export FLOW_HOME
 
-.PHONY: all synth floorplan place bench early model test lint formal ci-flow checks clean-flow FORCE
+.PHONY: all synth floorplan place bench early model test lint formal routed-picture ci-flow checks clean-flow FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -148,6 +148,14 @@ model:
 picture: $(PLACED_ODB)
 	openroad -python -exit scripts/picture/dump_cells.py $(PLACED_ODB) $(REPORT_DIR)/cells.csv
 	$(PYTHON_EXE) scripts/picture/draw_cells.py $(REPORT_DIR)/cells.csv runs/placement.png
+
+# Routed picture for runs/ and the README: the final stage's picture
+# (flow/scripts/final.tcl, 900 pixels, supply mesh and fill hidden) reduced
+# to 700 pixels and 64 colours by ImageMagick, without its time stamps;
+# run after make final (or make signoff).
+routed-picture:
+	test -s $(FLOW_DIR)/6_final.png
+	convert $(FLOW_DIR)/6_final.png -resize 700x -colors 64 -strip PNG8:runs/routed.png
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 

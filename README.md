@@ -10,7 +10,7 @@ two-entry fill buffer. The block is one flat level, `capelin_uoc`, in ASAP7
 at 850 MHz with eight `fakeram7_64x28` tag macros and six `fakeram_256x128`
 data macros, and a power grid built down from the bump map.
 
-![Routed layout of release 1.0 (drawn from release-1, whose figures and views release-4 equals; supply mesh and fill hidden)](runs/routed.png)
+![Routed layout of release 1.0 (release-4's final picture, reduced by make routed-picture; supply mesh and fill hidden)](runs/routed.png)
 
 The specification is `doc/plan.rst`, with the ports and their cycle-exact
 behaviour in `doc/interface.rst`, the review table in `doc/design_review.rst`
@@ -58,7 +58,8 @@ landing change only documents.
 ## Building
 
 The tools are the machine's: Yosys, OpenROAD and OpenROAD-flow-scripts
-(`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout, rumur (Debian package,
+(`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout, ImageMagick (for
+`make routed-picture` only), rumur (Debian package,
 for `make model` only) and the sign-off command `signoff`, which is the
 project's sign-off. Only a `SIGNOFF PASS` of `signoff run
 signoff/capelin_uoc.toml` counts as signed off.
@@ -72,6 +73,7 @@ signoff/capelin_uoc.toml` counts as signed off.
 | `make views`       | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, bump plan |
 | `make signoff`     | everything to GDS, then the own scripts and the sign-off command |
 | `make lint`, `make picture` | Verilator lint, and the placement picture in runs/     |
+| `make routed-picture` | after `make signoff`: the final stage's picture, reduced, as runs/routed.png (ImageMagick) |
 | `make formal`      | k-induction proof that a data read never meets a miss accept     |
 | `make model`       | the two Murphi models and the pipeline model's progress pass (outside CI) |
 | `make pdn-drop`    | static drop of the floorplan's power grid at the workload's power |
