@@ -11,6 +11,9 @@ PDN_OPENROAD   := openroad -threads 4 -no_init -exit
 # An unreadable file leaves them empty, which both scripts refuse.
 IR_LIMIT_PCT ?= $(shell $(PYTHON) -c "import tomllib; \
   print(tomllib.load(open('$(SIGNOFF_LIMITS)', 'rb'))['limits']['ir_drop_pct'])")
+# rcx (M8 and M9 from rcx_patterns.rules) or m7 (M7's sheet resistance on
+# both, as the sign-off ir check sets them); see pdn_drop.tcl.
+PDN_M89_SOURCE ?= rcx
 MACRO_ADD_MW ?= $(shell $(PYTHON) -c "import tomllib; \
   table = tomllib.load(open('$(SIGNOFF_LIMITS)', 'rb'))['power']['macro_mw']; \
   print(' '.join(f'{name} {mw}' for name, mw in table.items()))")
@@ -41,13 +44,13 @@ $(PDN_PLACED): $(STAMP_DIR)/pdn_drop_power.sha256
 # Drop analysis
 # ------------------------------------------------------------------------------
 
-$(eval $(call stamp,pdn_drop,$(PDN_PLACED) $(SCRIPTS)/pdn_drop.tcl,$(IR_LIMIT_PCT)))
+$(eval $(call stamp,pdn_drop,$(PDN_PLACED) $(SCRIPTS)/pdn_drop.tcl,$(IR_LIMIT_PCT) $(PDN_M89_SOURCE)))
 
 # A rail over the limit writes the report and then fails, so the target
 # below reads the verdict back and fails again until the inputs change.
 $(PDN_REPORT): $(STAMP_DIR)/pdn_drop.sha256
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	IN_ODB=$(PDN_PLACED) REPORT=$@ IR_LIMIT_PCT="$(IR_LIMIT_PCT)" \
+	IN_ODB=$(PDN_PLACED) REPORT=$@ IR_LIMIT_PCT="$(IR_LIMIT_PCT)" PDN_M89_SOURCE=$(PDN_M89_SOURCE) \
 	$(PDN_OPENROAD) $(SCRIPTS)/pdn_drop.tcl > $(LOG_DIR)/pdn_drop.log 2>&1 \
 	  || { grep -v "PSM-0039" $(LOG_DIR)/pdn_drop.log | tail -20; exit 1; }
 

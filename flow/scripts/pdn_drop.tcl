@@ -53,7 +53,17 @@ foreach net_name {VDD VSS} {
 # is therefore set on the layer here. M1 to M7 and V1 to V8 come from the
 # platform's setRC.tcl. M8 and M9 come from the first RESOVER entry of the
 # platform's rcx_patterns.rules. Both files give kilohms per micron at the
-# layer's minimum width, or kilohms per cut.
+# layer's minimum width, or kilohms per cut. PDN_M89_SOURCE=m7 gives M8 and
+# M9 M7's sheet resistance instead (0.401 against about 0.34 and 0.36 ohm
+# per square), the larger figure, which the sign-off ir check's own script
+# sets on both layers.
+set m89_source rcx
+if {[info exists ::env(PDN_M89_SOURCE)] && $::env(PDN_M89_SOURCE) ne ""} {
+  set m89_source $::env(PDN_M89_SOURCE)
+}
+if {$m89_source ni {rcx m7}} {
+  error "pdn_drop: PDN_M89_SOURCE is '$m89_source', not rcx or m7"
+}
 proc read_text {path} {
   set channel [open $path]
   set text [read $channel]
@@ -83,6 +93,10 @@ foreach level {1 2 3 4 5 6 7} {
 }
 
 foreach level {8 9} {
+  if {$m89_source eq "m7"} {
+    set_layer_ohms M$level [[$tech findLayer M7] getResistance] "setRC.tcl M7"
+    continue
+  }
   set width [expr {[[$tech findLayer M$level] getWidth] / double([$tech getDbUnitsPerMicron])}]
   set kilohms 0
   set rule_width 0
