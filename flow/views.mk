@@ -119,17 +119,20 @@ drop-maps-check: drop-maps
 # These two runs solve the grid as built (final database, the bump pads' M9
 # pins as the only sources, pdn_drop.tcl's resistances) with each instance's
 # power from the sign-off power check: at 1.00, to be set beside the sign-off
-# ir figures, and at 1.25, held to 1.25 times the limit (PDN_M89_SOURCE=m7
-# gives M8 and M9 the sign-off ir check's larger resistance). They need the
-# sign-off command's full run, so they follow make signoff as make -j2
-# ir-scaled (side by side, 4 threads each).
+# ir figures, and at 1.25, held to 1.25 times the limit. M8 and M9 take
+# M7's sheet resistance (IR_M89_SOURCE=m7), the larger figure and the one
+# that the sign-off ir check sets, so that the run at 1.00 reads the sign-off
+# figures; IR_M89_SOURCE=rcx gives rcx_patterns.rules' (ir-1 and ir-2, about
+# 5% lower). They need the sign-off command's full run, so make signoff runs
+# them last, as make -j2 ir-scaled (side by side, 4 threads each).
 IR_SCALES    := 1.00 1.25
+IR_M89_SOURCE ?= m7
 IR_POWER_TSV := $(SIGNOFF_DIR)/full/power/instances.tsv
 IR_REPORT    := $(SIGNOFF_DIR)/full/report.json
 
 # $(call ir_scaled,SCALE)
 define ir_scaled
-$(eval $(call stamp,ir_x$(1),$(FINAL_ODB) $(IR_POWER_TSV) $(IR_REPORT) $(SCRIPTS)/ir_scaled_power.tcl $(SCRIPTS)/pdn_drop.tcl signoff/capelin_uoc.limits.toml,$(1) $$(PDN_M89_SOURCE)))
+$(eval $(call stamp,ir_x$(1),$(FINAL_ODB) $(IR_POWER_TSV) $(IR_REPORT) $(SCRIPTS)/ir_scaled_power.tcl $(SCRIPTS)/pdn_drop.tcl signoff/capelin_uoc.limits.toml,$(1) $$(IR_M89_SOURCE)))
 
 $(REPORT_DIR)/ir_x$(1).rpt: $(STAMP_DIR)/ir_x$(1).sha256
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -139,7 +142,7 @@ $(REPORT_DIR)/ir_x$(1).rpt: $(STAMP_DIR)/ir_x$(1).sha256
 	$$(PDN_OPENROAD) $(SCRIPTS)/ir_scaled_power.tcl > $(LOG_DIR)/ir_x$(1)_power.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/ir_x$(1)_power.log; rm -f $$@; exit 1; }
 	limit=$$$$($(PYTHON) -c "print(round($$(IR_LIMIT_PCT) * $(1), 4))") && \
-	IN_ODB=$(FLOW_DIR)/ir_x$(1).odb REPORT=$$@ IR_LIMIT_PCT=$$$$limit PDN_M89_SOURCE=$$(PDN_M89_SOURCE) \
+	IN_ODB=$(FLOW_DIR)/ir_x$(1).odb REPORT=$$@ IR_LIMIT_PCT=$$$$limit PDN_M89_SOURCE=$$(IR_M89_SOURCE) \
 	POWER_NOTE="$(1) x the sign-off power check's per-instance power ($(IR_POWER_TSV)); limit $$(IR_LIMIT_PCT) % x $(1)" \
 	$$(PDN_OPENROAD) $(SCRIPTS)/pdn_drop.tcl > $(LOG_DIR)/ir_x$(1).log 2>&1 \
 	  || { grep -v "PSM-0039" $(LOG_DIR)/ir_x$(1).log | tail -20; exit 1; }
@@ -178,6 +181,7 @@ signoff: final gds
 	@$(call signoff_step,command,signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/full)
 	@$(call signoff_step,drop_maps,$(MAKE) --no-print-directory drop-maps)
 	@$(call signoff_step,power_ss,$(MAKE) --no-print-directory power-ss)
+	@$(call signoff_step,ir_scaled,$(MAKE) --no-print-directory -j2 ir-scaled)
 
 # SIGNOFF OPEN exits 0 as well, so only a last line of SIGNOFF PASS counts.
 	@verdict="$$(tail -1 $(SIGNOFF_LOGS)/command.log)"; echo "signoff: $$verdict"; \
