@@ -264,13 +264,14 @@ each.
 3 Where the coverage runs
 =========================
 
-The release run of release 1.0 is release-4, ``make signoff THREADS=12
-RELEASE=1`` from a clean clone of commit ``3e5df9f``; release-1 to
-release-3 were the same command on earlier commits and gave the same
-figures (``runs/release_first.rst``, ``runs/release_second.rst``). It builds the flow to
-GDS, runs the project's own scripts, builds the views, runs the sign-off
-command with ``--release``, draws the drop maps and runs the power check at
-SS. The kinds of coverage named in the tables run as given in the following
+The release run of release 1.0 is release-5, ``make signoff THREADS=12
+RELEASE=1`` from a clean clone of commit ``4071fe3``; release-1 to
+release-4 were the same command on earlier commits and gave the same
+figures (``runs/release_first.rst``, ``runs/release_second.rst``,
+``runs/release_third.rst``). It builds the flow to GDS, runs the project's
+own scripts, builds the views, runs the sign-off command with
+``--release``, draws the drop maps, runs the power check at SS and solves
+the grid at 1.00 and 1.25 times the workload's power. The kinds of coverage named in the tables run as given in the following
 table.
 
 .. list-table::
@@ -284,48 +285,49 @@ table.
      - The self-checking testbench with that plusarg (``design.json``), in
        the sign-off ``bench`` check on the RTL and the ``gatesim`` check on
        the synthesized and final netlists
-     - release-4, and the ``bench`` check also in CI
+     - release-5, and the ``bench`` check also in CI
    * - fault ``NAME``
      - ``tests/faults/NAME.patch``, planted in a copy of the project by the
        sign-off ``faults`` check. Its ``[[fault]]`` entry names the bench run
        that must then fail.
-     - release-4
+     - release-5
    * - Sign-off checks (``ir``, ``grid``, ``routing``, ``lvs``, ``size``,
        ``goals``)
      - Groups of ``signoff run signoff/capelin_uoc.toml --release``. The
        goals are those of ``signoff/capelin_uoc.limits.toml``.
-     - release-4
+     - release-5
    * - Scan shift simulation
      - ``scripts/scan_shift_sim.py`` through all 16 chains
-     - release-4 on the final netlist, CI on the stitched netlist
+     - release-5 on the final netlist, CI on the stitched netlist
    * - Four-state reset check
      - ``scripts/xcheck_reset.py`` (Icarus)
-     - release-4 and CI
+     - release-5 and CI
    * - Floorplan check
      - ``scripts/check_floorplan.py``
-     - release-4 and CI (``make ci-flow``), both on the stitched placement
+     - release-5 and CI (``make ci-flow``), both on the stitched placement
    * - Bump-plan script
      - ``scripts/bump_plan.py``
-     - release-4 on the final database, CI on the floorplan
+     - release-5 on the final database, CI on the floorplan
    * - Drop maps
      - ``make drop-maps`` from the node voltages of the ``ir`` check
-     - release-4
+     - release-5
    * - Drop at 1.25 times the workload's power
-     - ``make ir-scaled`` on the final database
-     - ir-2 on release-4's database, after ``make signoff``
+     - ``make ir-scaled`` on the final database, the last step of
+       ``make signoff``
+     - release-5
    * - ``tests/bench_depths.sh``, ``tests/test_model.py``
      - Workload at ``UOQ_DEPTH`` 16 and 32, and the reference model's tests
      - CI only
    * - ``uoc_message.m``, ``uoc_pipeline.m``
      - Murphi models in ``model/murphi/``, run by ``make model``
-     - outside CI and release-4
+     - outside CI and release-5
 
 The figures quoted in the tables are from signoff-8 and signoff-9 on the
 database of eco-4 (``runs/make_third.rst``, ``runs/signoff.csv``); release-4
-gave the same figures and signoff-10, the ``--record`` run on its database,
-wrote the same record. ``make signoff`` does not run the Murphi models, so the
+and release-5 gave the same figures, and signoff-10 and signoff-11, the
+``--record`` runs on their databases, wrote the same record. ``make signoff`` does not run the Murphi models, so the
 results that cover R2 to R5, R8 and cases 1, 3 and 4 are those given in
 section 5 of the specification. Every finding has a test or
-check in release-4 or in CI, except the integration rule of R16, which the
+check in release-5 or in CI, except the integration rule of R16, which the
 chip must keep. The 16-entry queue of R8 is run only in CI and by the
 pipeline model, because the sign-off testbench runs at the depth as built.

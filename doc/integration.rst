@@ -123,7 +123,7 @@ clock pin with a fixed insertion delay. The neighbours' registers that talk
 to the block's 1,724 port registers must be balanced to the insertion delay
 at those registers, which is given for each corner in the following table.
 The mean and the latest port register are the sign-off command's, on its
-extraction, in run release-4. The range about the flop mean is from the
+extraction, in run release-5. The range about the flop mean is from the
 final stage's clock reports on the flow's extraction
 (``build/flow/reports/clock_final_*.rpt``) of the same run.
 
@@ -137,7 +137,7 @@ FF      192.4             236.0 (+43.6)            -20.0 to +46.4
 ======  ================  =======================  ==================================
 
 The specification holds every port register within 58.8 ps of the mean
-(5% of the period), which release-4 meets at every corner. The latest port
+(5% of the period), which release-5 meets at every corner. The latest port
 registers are in ``u_rename_out``, and the earliest are the FTQ's PC
 registers of entry 2.
 
@@ -153,7 +153,7 @@ on the west edge. Every flop is a scan flop, the chains hold 368 flops (chains 0
 output. The chain order is written by ``make place`` to
 ``build/flow/reports/scan_chains.txt`` and is carried by the routed netlist.
 A shift of one pattern takes 368 cycles, or 3.68 us at 100 MHz. The shift
-simulation of every chain on the final netlist passed in run release-4.
+simulation of every chain on the final netlist passed in run release-5.
 
 ``scan_en`` must be high before the shift clock starts and low again only
 after it stops, and it is held low in functional mode. In shift mode every
@@ -214,7 +214,7 @@ Leakage                 1.88        2.56
 Clock network           5.69        4.66
 ======================  ==========  ==========
 
-The TT figures are from the sign-off run of release-4 (0.7 V, 25 C), and the
+The TT figures are from the sign-off run of release-5 (0.7 V, 25 C), and the
 SS figures from its power check at SS (``make power-ss``, 0.63 V, 100 C).
 Both use the bench's workload run (``+test=workload``, seed 1, 3,187 ns at
 1.176 ns), whose activity comes from a simulation without cell delays, so
@@ -234,29 +234,30 @@ table.
 
 ====  ============  ==========  =================================  ===============  ===============
 Rail  Worst drop    Limit       Place (um), instance               1.25 times,      1.25 times,
-                                                                   scaled           run (ir-2)
+                                                                   scaled           run (release-5)
 ====  ============  ==========  =================================  ===============  ===============
-VDD   10.7 mV,      2.4%        (27.6, 69.2), tag macro of way 3   1.91%            1.80%, 12.6 mV
+VDD   10.7 mV,      2.4%        (27.6, 69.2), tag macro of way 3   1.91%            1.91%, 13.3 mV
       1.52%
-VSS   12.3 mV,      2.4%        (27.6, 38.7), tag macro of way 0   2.20%            2.07%, 14.5 mV
+VSS   12.3 mV,      2.4%        (27.6, 38.7), tag macro of way 0   2.20%            2.20%, 15.4 mV
       1.76%
 ====  ============  ==========  =================================  ===============  ===============
 
-The drops are from the sign-off ``ir`` check of release-4 at the workload's
+The drops are from the sign-off ``ir`` check of release-5 at the workload's
 power (57.65 mW at TT, with the macros at the 43.5 mW bound), against 0.7 V.
 The first column at 1.25 times the power is that drop scaled by 1.25, since
-static drop is linear in current. The second is run ir-2 (``make
-ir-scaled``), which solves the grid of the release database with OpenROAD's
-solver, fed at the 15 pads only, with each instance's power from the
-sign-off power check times 1.25 (72.06 mW) and held to 3%. The same run at
-1.00 reads 1.44% (VDD) and 1.66% (VSS), 5 to 6% below the sign-off check.
-The run takes its layer resistances from the platform's RC files
-(``flow/scripts/pdn_drop.tcl``), the sign-off check from the kit, and the
-difference was not traced further. The scaled sign-off figures (2.20% on
-VSS) are therefore the ones to budget against; both are within 3%. The
-worst drop of both rails lies at the tag cluster on the west edge, between
-the bumps at (25, 25), (25, 75) and (25, 125). The macro models are
-typical-only, so the drop figures are estimates.
+static drop is linear in current. The second is the last step of
+release-5's ``make signoff`` (``make ir-scaled``), which solves the grid of
+the release database with OpenROAD's solver, fed at the 15 pads only, with
+each instance's power from the sign-off power check times 1.25 (72.06 mW),
+and holds it to 3%. It takes M8 and M9 at M7's sheet resistance (0.401 ohm
+per square), as the sign-off check does, and its run at 1.00 reads the
+sign-off figures to 0.01 mV. With M8 and M9 from the platform's extraction
+rules (0.338 and 0.356 ohm per square) the same run reads 5 to 6% lower
+(1.80% and 2.07%, run ir-2); run ir-3 traced the whole difference to those
+two layers (``runs/release_third.rst``). Both are within 3%; budget the
+larger pair above. The worst drop of both rails lies at the tag cluster on
+the west edge, between the bumps at (25, 25), (25, 75) and (25, 125). The
+macro models are typical-only, so the drop figures are estimates.
 
 ``views/drop_VDD.png`` and ``views/drop_VSS.png`` map the worst drop in each
 2 um bin of the outline, white for none and dark red for the worst of the

@@ -867,17 +867,23 @@ Run             Database and activity                       Power      VDD      
 ==============  ==========================================  =========  =======  =======
 drop run 10     closure flow's floorplan, toggle rate 0.2   65.36 mW   1.50%    1.68%
 signoff-8       eco-4's final database, workload at TT      57.65 mW   1.52%    1.76%
-release-4       release database, workload at TT            57.65 mW   1.52%    1.76%
+release-5       release database, workload at TT            57.65 mW   1.52%    1.76%
 ir-2            release database, workload at TT, x 1.00    57.65 mW   1.44%    1.66%
 ir-2            release database, workload at TT, x 1.25    72.06 mW   1.80%    2.07%
+release-5       release database, workload at TT, x 1.00    57.65 mW   1.52%    1.76%
+release-5       release database, workload at TT, x 1.25    72.06 mW   1.91%    2.20%
 ==============  ==========================================  =========  =======  =======
 
-signoff-8 and release-4 are the sign-off ``ir`` check. ir-2 is ``make
-ir-scaled`` (OpenROAD's solver on the release database, fed at the bump
-pads only, each instance's power from the sign-off power check), whose
-layer resistances come from the platform's RC files; it reads 5 to 6% below
-the sign-off check at the same power. At 1.25 times the power the sign-off
-figures scale to 1.91% and 2.20%, within the requirement's 3%.
+signoff-8 and the first release-5 row are the sign-off ``ir`` check. ir-2
+and the two last rows are ``make ir-scaled`` (OpenROAD's solver on the
+release database, fed at the bump pads only, each instance's power from the
+sign-off power check), the last step of ``make signoff`` since ``4071fe3``.
+ir-2 took M8 and M9 from the platform's extraction rules (0.338 and 0.356
+ohm per square) and read 5 to 6% below the sign-off check; release-5 takes
+them at M7's sheet resistance (0.401), as the sign-off check does, and
+reads its figures (run ir-3 traced the difference, ``runs/release_third.rst``).
+At 1.25 times the power the drop is 1.91% and 2.20%, within the
+requirement's 3%.
 
 Drop run 10 puts the worst VDD drop on tag way 3 and the worst VSS drop on tag
 way 0. The workload's power at SS is 55.72 mW (release-1, ``make power-ss``),

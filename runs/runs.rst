@@ -85,6 +85,10 @@ ir-1         32      drop x 1.25  -         -           -         -         -   
 release-4    32      sign-off     +10.1     0           +5.1      -         0       16,230      release_second.rst
 signoff-10   32      sign-off     +10.1     0           +5.1      -         0       16,230      release_second.rst
 ir-2         32      drop x 1.25  -         -           -         -         -       -           release_second.rst
+ir-3         32      drop x 1.25  -         -           -         -         -       -           release_third.rst
+ir-4         32      drop x 1.25  -         -           -         -         -       -           release_third.rst
+release-5    32      sign-off     +10.1     0           +5.1      -         0       16,230      release_third.rst
+signoff-11   32      sign-off     +10.1     0           +5.1      -         0       16,230      release_third.rst
 xing-1       32      crossings    -         -           -         -         -       -           closure_first.rst
 floorplan-3  32      drop run 10  -         -           -         -         -       -           pdn_drop_runs.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
@@ -144,4 +148,10 @@ and release-4 from a clean clone of ``3e5df9f``, the release run; every
 step of both passed. signoff-10 is the ``--record`` run on release-4's
 database. ir-1 and ir-2 are ``make ir-scaled`` (the grid's drop at 1.00 and
 1.25 times the workload's power) on release-3's and release-4's databases
-(``runs/release_second.rst``).
+(``runs/release_second.rst``). ir-3 is a scratch copy of ``pdn_drop.tcl``
+with M8 and M9 at M7's sheet resistance on ir-2's databases, and ir-4
+``make ir-scaled`` of ``4071fe3`` (M8 and M9 so by default) on release-4's
+database. release-5 is ``make signoff THREADS=12 RELEASE=1`` from a clean
+clone of ``4071fe3``, the release run of release 1.0, in which every step
+passed, and signoff-11 the ``--record`` run on its database
+(``runs/release_third.rst``).

@@ -10,7 +10,7 @@ two-entry fill buffer. The block is one flat level, `capelin_uoc`, in ASAP7
 at 850 MHz with eight `fakeram7_64x28` tag macros and six `fakeram_256x128`
 data macros, and a power grid built down from the bump map.
 
-![Routed layout of release 1.0 (release-4's final picture, reduced by make routed-picture; supply mesh and fill hidden)](runs/routed.png)
+![Routed layout of release 1.0 (release-5's final picture, reduced by make routed-picture; supply mesh and fill hidden)](runs/routed.png)
 
 The specification is `doc/plan.rst`, with the ports and their cycle-exact
 behaviour in `doc/interface.rst`, the review table in `doc/design_review.rst`
@@ -19,41 +19,43 @@ in `views/` (`views/README.rst`).
 
 ## Targets and results
 
-Release 1.0 is built from commit `3e5df9f`. Its release run, release-4,
-was `make signoff THREADS=12 RELEASE=1` from a clean clone of `3e5df9f`
-with an empty build folder, in one sitting of 3 h 20 min: the flow to GDS
-with its ECO, the own scripts, the views, the sign-off command with
-`--release` (`SIGNOFF PASS`, 30 groups passed, nothing open, the record
-check passed), the drop maps and the power check at SS, and every step
-passed. signoff-10, the `--record` run on release-4's database, wrote a
-`runs/signoff.csv` byte for byte equal to the committed one. The figures
-below are on the sign-off command's extraction; each was read in release-4
-and is equal in release-1 to release-3 (`runs/release_second.rst`,
-`runs/release_first.rst`). Tag `v1.0` is on the commit that lands these
-records (`9207884`; it was on `c9aa4e3`, the landing of release-2, until
-the record run on a release database was made); the later commits of this
-landing change only documents.
+Release 1.0 is built from commit `4071fe3`, which tag `v1.0` marks. Its
+release run, release-5, was `make signoff THREADS=12 RELEASE=1` from a
+clean clone of `4071fe3` with an empty build folder, in one sitting of
+3 h 15 min: the flow to GDS with its ECO, the own scripts, the views, the
+sign-off command with `--release` (`SIGNOFF PASS`, 30 groups passed,
+nothing open, the record check passed), the drop maps, the power check at
+SS and the drop at 1.00 and 1.25 times the workload's power, and every step
+passed. signoff-11, the `--record` run on release-5's database, wrote a
+`runs/signoff.csv` byte for byte equal to the committed one.
+The figures below are on the sign-off command's extraction; each was read
+in release-5 and is equal in release-1 to release-4, and release-4 and
+release-5 are equal in every stage from synthesis to the GDS
+(`runs/release_third.rst`, `runs/release_second.rst`,
+`runs/release_first.rst`). The commits after `4071fe3` change only records
+and documents. Tag `v1.0` was first on `c9aa4e3` (release-2's landing),
+then on `9207884` (release-4's records).
 
 | Target                                   | Limit                | Measured                              | Run            |
 |------------------------------------------|----------------------|---------------------------------------|----------------|
-| Core clock at SS, 5% OCV, extracted      | 1.176 ns, WNS >= 0   | +10.1 ps (closure margin +10)         | release-4      |
-| Hold at FF, extracted                    | >= 0                 | +5.1 ps (closure margin +5)           | release-4      |
-| Port registers about the mean clock      | within 58.8 ps       | at most 50.9 ps (SS)                  | release-4      |
-| Clock-pin slew at TT                     | <= 60 ps             | 51.0 ps                               | release-4      |
-| Slew at SS                               | <= 320 ps            | 285.9 ps (closure aim 300)            | release-4      |
-| Hit ops per cycle (workload)             | >= 5.99              | 6.00                                  | release-4      |
-| Hit latency                              | <= 7 cycles          | 7                                     | release-4      |
-| Decoder pass-through latency             | <= 4 cycles          | 3                                     | release-4      |
-| Cells                                    | about 50,000         | 46,008 synthesized, 50,053 placed     | release-4      |
-| SLVT share                               | <= 25%               | 0.9% of 50,053 cells                  | release-4      |
-| Outline                                  | 1.6:1 at 48%         | 233.712 x 146.070 um                  | release-4      |
-| Static IR drop per rail (workload power) | <= 2.4%              | 1.52% VDD, 1.76% VSS (estimate)       | release-4      |
-| Static IR drop at 1.25 x workload power  | <= 3%                | 1.80% VDD, 2.07% VSS (own run); 1.91%, 2.20% scaled from sign-off | ir-2 |
-| Power, workload at TT / SS               | none                 | 57.65 / 55.72 mW, 43.5 of it macros (estimate) | release-4 |
-| Signal layers                            | M1 to M7             | M2 to M7                              | release-4      |
-| Router violations                        | 0                    | 0                                     | release-4      |
-| LVS (shorts, opens)                      | 0                    | 0 shorts, 0 of 51,049 nets open       | release-4      |
-| DRC markers (judged rules)               | 0                    | 0 (183 of 360 windows, five draws)    | release-3, -4  |
+| Core clock at SS, 5% OCV, extracted      | 1.176 ns, WNS >= 0   | +10.1 ps (closure margin +10)         | release-5      |
+| Hold at FF, extracted                    | >= 0                 | +5.1 ps (closure margin +5)           | release-5      |
+| Port registers about the mean clock      | within 58.8 ps       | at most 50.9 ps (SS)                  | release-5      |
+| Clock-pin slew at TT                     | <= 60 ps             | 51.0 ps                               | release-5      |
+| Slew at SS                               | <= 320 ps            | 285.9 ps (closure aim 300)            | release-5      |
+| Hit ops per cycle (workload)             | >= 5.99              | 6.00                                  | release-5      |
+| Hit latency                              | <= 7 cycles          | 7                                     | release-5      |
+| Decoder pass-through latency             | <= 4 cycles          | 3                                     | release-5      |
+| Cells                                    | about 50,000         | 46,008 synthesized, 50,053 placed     | release-5      |
+| SLVT share                               | <= 25%               | 0.9% of 50,053 cells                  | release-5      |
+| Outline                                  | 1.6:1 at 48%         | 233.712 x 146.070 um                  | release-5      |
+| Static IR drop per rail (workload power) | <= 2.4%              | 1.52% VDD, 1.76% VSS (estimate)       | release-5      |
+| Static IR drop at 1.25 x workload power  | <= 3%                | 1.91% VDD, 2.20% VSS (estimate)       | release-5      |
+| Power, workload at TT / SS               | none                 | 57.65 / 55.72 mW, 43.5 of it macros (estimate) | release-5 |
+| Signal layers                            | M1 to M7             | M2 to M7                              | release-5      |
+| Router violations                        | 0                    | 0                                     | release-5      |
+| LVS (shorts, opens)                      | 0                    | 0 shorts, 0 of 51,049 nets open       | release-5      |
+| DRC markers (judged rules)               | 0                    | 0 (216 of 360 windows, twelve draws)  | release-3 to -5 |
 
 ## Building
 
@@ -77,7 +79,7 @@ signoff/capelin_uoc.toml` counts as signed off.
 | `make formal`      | k-induction proof that a data read never meets a miss accept     |
 | `make model`       | the two Murphi models and the pipeline model's progress pass (outside CI) |
 | `make pdn-drop`    | static drop of the floorplan's power grid at the workload's power |
-| `make ir-scaled`   | after `make signoff`: drop of the grid as built at 1.00 and 1.25 times the sign-off power check's instance power |
+| `make ir-scaled`   | last step of `make signoff`: drop of the grid as built at 1.00 and 1.25 times the sign-off power check's instance power |
 
 Stages write to `build/`, each saving a database, and rerun when the content
 of their inputs changes.
@@ -85,30 +87,32 @@ of their inputs changes.
 ## Status
 
 Release 1.0. Figures are from the RTL of commit `f2ef54c` (frozen), the flow
-of commit `3e5df9f` and the runs recorded in `runs/` (`runs/release_second.rst`
-for the release run release-4, the record run signoff-10 and the drop runs
-at 1.25 times the power). `.ci/run` passed on a clean clone of `9ddd111`
-with an empty HOME (1,000 s, beside a DRC draw); the later commits change only documents and
-records.
+of commit `4071fe3` and the runs recorded in `runs/` (`runs/release_third.rst`
+for the release run release-5, the record run signoff-11, the drop runs
+ir-3 and ir-4 and the DRC draws). `.ci/run` passed on a clean clone of
+`9ddd111` with an empty HOME; the commits since change the flow only in
+steps that CI does not run (`make routed-picture`, `make ir-scaled`,
+`pdn_drop.tcl`), and records and documents.
 
-Closure with margin: closed. A clean clone of `3e5df9f` ran the whole
-`make signoff` in one sitting of 3 h 20 min (release-4, beside other runs
-for most of it; release-2 took 2 h 0 min alone) and ended `SIGNOFF PASS`
-with every own script passing; the closure margins are met (setup
-+10.1 ps, hold +5.1 ps, slew 285.9 ps). Four clean-clone builds (release-1
-to release-4) gave the same sign-off figures, and release-3 and release-4
-are equal in every stage from synthesis to the GDS.
+Closure with margin: closed. A clean clone of `4071fe3` ran the whole
+`make signoff` in one sitting of 3 h 15 min (release-5, beside DRC draws;
+release-2 took 2 h 0 min alone) and ended `SIGNOFF PASS` with every own
+script passing; the closure margins are met (setup +10.1 ps, hold +5.1 ps,
+slew 285.9 ps). Five clean-clone builds (release-1 to release-5) gave the
+same sign-off figures, and release-3 to release-5 are equal in every stage
+from synthesis to the GDS.
 
 Hand-off and release: release 1.0. The views of the release database are
-committed with `[[rebuilt]]` entries, which release-4 held equal to the
+committed with `[[rebuilt]]` entries, which release-5 held equal to the
 views it built, and the drop maps of both rails are in `views/`, equal to
-release-4's. `runs/signoff.csv` is what the `--record` run signoff-10
-writes on release-4's database (byte for byte the committed file, first
-written by signoff-9), and release-4's `--release` run compared with it and
-passed. The drop at 1.25 times the workload's power was run on the release
-database (ir-2, `make ir-scaled`): 1.80% VDD and 2.07% VSS against 3%. The
-integration notes, the specification and interface as built and the review
-table name the release runs.
+release-5's. `runs/signoff.csv` is the record that signoff-9 first wrote;
+signoff-10 and signoff-11, the `--record` runs on release-4's and
+release-5's databases, wrote it again byte for byte, and release-5's `--release` run compared with it and passed.
+The drop at 1.25 times the workload's power is the last step of `make
+signoff`: 1.91% VDD and 2.20% VSS against 3% in release-5, with M8 and M9
+at the sheet resistance that the sign-off ir check uses. The integration
+notes, the specification and interface as built and the review table name
+the release runs.
 
 The RTL is frozen at `f2ef54c` (specification, section 13). The die outline
 at freeze is 233.712 x 146.070 um, core 229.392 x 141.750 um, within the
@@ -126,7 +130,9 @@ chain of the final netlist); the power grid's drop run as `make pdn-drop`;
 the closure flow's database signed off with the closure margins
 (signoff-8 and signoff-9). `make formal` (in CI) proves by k-induction
 that a data read is never issued in the cycle in which a miss request is
-accepted.
+accepted. The drop run's 5 to 6% difference from the sign-off ir check
+(ir-2) is traced to the resistance of M8 and M9 (ir-3), and `make signoff`
+now runs the drop at 1.25 times the power with the sign-off check's figure.
 
 Open:
 
@@ -134,15 +140,11 @@ Open:
   +26.1 ps at SS on the final database (flow extraction); the FTQ gates'
   enables from `fb_data` run to every clone of their gate.
 - Setup and hold sit 0.1 ps above their closure margins.
-- The sign-off DRC judges 72 of the die's 360 windows per draw. Five draws
-  on the release GDS (release-3's and release-4's, which are equal)
-  covered 183 windows with no marker in the judged rules; the other 177
-  were not checked.
-- The drop run at 1.25 times the power (ir-2) reads 5 to 6% below the
-  sign-off ir check at the same power; the two take their layer
-  resistances from different sources and the difference was not traced.
-  The integration notes budget the larger, scaled sign-off figures (1.91%
-  and 2.20%).
+- The sign-off DRC judges 72 of the die's 360 windows per draw. Twelve
+  draws on the release GDS (release-3's to release-5's, which are equal)
+  covered 216 windows with no marker in the judged rules; the other 144,
+  most of them over the data-macro field and along the south edge, which
+  the draws rarely take, were not checked.
 
 Known weaknesses, found by the project's own probes and reading:
 
@@ -176,7 +178,7 @@ Known weaknesses, found by the project's own probes and reading:
 - The ECO's router, started on the routed database, stops once with
   DRT-1231 on a scan-enable pin (`u_fill/g_entry[0].g_lane[1].stored_op[27]`)
   of a net that the ECO did not touch, in every run so far (eco9-1, make-3,
-  eco-4, release-1 to release-4); `eco_route.sh` clears that net and starts again, which costs about
+  eco-4, release-1 to release-5); `eco_route.sh` clears that net and starts again, which costs about
   12 minutes. Why the pin has no access point inside the router's tile only
   in that session was not traced.
 - The ECO's repair sees changed nets without parasitics (wire-load models),
