@@ -90,9 +90,8 @@ Release 1.0. Figures are from the RTL of commit `f2ef54c` (frozen), the flow
 of commit `4071fe3` and the runs recorded in `runs/` (`runs/release_third.rst`
 for the release run release-5, the record run signoff-11, the drop runs
 ir-3 and ir-4 and the DRC draws). `.ci/run` passed on a clean clone of
-`9ddd111` with an empty HOME; the commits since change the flow only in
-steps that CI does not run (`make routed-picture`, `make ir-scaled`,
-`pdn_drop.tcl`), and records and documents.
+`23c6cc2` (the records of release-5) with an empty HOME in 1,193 s; the
+later commits change only the README.
 
 Closure with margin: closed. A clean clone of `4071fe3` ran the whole
 `make signoff` in one sitting of 3 h 15 min (release-5, beside DRC draws;
