@@ -104,9 +104,10 @@ $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha256
 endef
 
 $(eval $(call stage,3_1_scan_replace,$(FLOORPLAN_ODB),$(SCRIPTS)/scan_replace.tcl))
-$(eval $(call stage,3_2_global_place,$(FLOW_DIR)/3_1_scan_replace.odb,$(SCRIPTS)/global_place.tcl,$(FLOW_SDC)))
+$(eval $(call stage,3_1_spares,$(FLOW_DIR)/3_1_scan_replace.odb,$(SCRIPTS)/spares.tcl))
+$(eval $(call stage,3_2_global_place,$(FLOW_DIR)/3_1_spares.odb,$(SCRIPTS)/global_place.tcl,$(FLOW_SDC)))
 $(eval $(call stage,3_3_scan_stitch,$(FLOW_DIR)/3_2_global_place.odb,$(SCRIPTS)/scan_stitch.tcl))
-$(eval $(call stage,3_4_detail_place,$(FLOW_DIR)/3_3_scan_stitch.odb,$(SCRIPTS)/detail_place.tcl,$(FLOW_SDC) $(SCRIPTS)/gate_clones.tcl $(SCRIPTS)/compare_fence.tcl))
+$(eval $(call stage,3_4_detail_place,$(FLOW_DIR)/3_3_scan_stitch.odb,$(SCRIPTS)/detail_place.tcl,$(FLOW_SDC) $(SCRIPTS)/gate_clones.tcl $(SCRIPTS)/compare_fence.tcl $(SCRIPTS)/scan_enable_tree.tcl))
 
 $(eval $(call stamp,place_report,$(PLACED_ODB) $(SCRIPTS)/place_report.tcl $(VIEWS) $(FUNC_SDC)))
 
