@@ -96,7 +96,7 @@ set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 530 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
 
-# Scan enable settles long before a shift or capture edge, and its setup is
-# judged at the shift clock in sign-off. The flow keeps only its hold check,
-# so that repair does not chase a full-speed scan enable.
+# Scan enable switches at the shift clock, and its setup is timed at that
+# clock in the shift mode. The flow keeps only its hold check, so that repair
+# does not chase a full-speed scan enable.
 set_false_path -setup -from [get_ports scan_en]

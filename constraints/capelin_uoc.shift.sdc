@@ -12,9 +12,10 @@ create_clock -name scan_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks scan_clk]
 set_clock_uncertainty -hold  8  [get_clocks scan_clk]
 
-# Scan enable is held high for the whole shift, which also holds every SRAM
-# clock enable low through its wrapper.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is not held here. The test controller switches it with the
+# shift clock running, a shift cycle ahead of the capture pulse, so its paths
+# to every SE pin and clock-gate test enable are timed at the shift clock
+# within the port budget below.
 
 # ------------------------------------------------------------------------------
 # On-chip variation

@@ -12,6 +12,7 @@ source [file join [file dirname [info script]] compare_fence.tcl]
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 repair_design
 
 # ------------------------------------------------------------------------------
