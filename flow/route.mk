@@ -6,13 +6,14 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
 CTS_ODB      := $(FLOW_DIR)/4_2_cts_repair.odb
+DECAP_ODB    := $(FLOW_DIR)/5_1_decap.odb
 ROUTED_ODB   := $(FLOW_DIR)/5_2_detail_route.odb
 ROUTED_SPEF  := $(FLOW_DIR)/5_2_detail_route.spef
 ECO_ODB      := $(FLOW_DIR)/5_3_eco.odb
 FINAL_ODB    := $(FLOW_DIR)/6_final.odb
 FINAL_GDS    := $(FLOW_DIR)/6_final.gds
 
-.PHONY: cts route eco final gds
+.PHONY: cts route eco final gds spare-report scan-enable-report
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -31,8 +32,18 @@ endef
 $(eval $(call route_stage,4_1_cts,$(PLACED_ODB),$(SCRIPTS)/cts.tcl,$(VIEWS) $(FLOW_SDC)))
 $(eval $(call route_stage,4_2_cts_repair,$(FLOW_DIR)/4_1_cts.odb,$(SCRIPTS)/cts_repair.tcl,$(FLOW_SDC) $(SCRIPTS)/clock_fixes.tcl))
 $(eval $(call route_stage,5_1_global_route,$(CTS_ODB),$(SCRIPTS)/global_route.tcl,$(FLOW_SDC) $(SCRIPTS)/slew_fix.tcl))
-$(eval $(call route_stage,5_2_detail_route,$(FLOW_DIR)/5_1_global_route.odb,$(SCRIPTS)/detail_route.tcl))
+$(eval $(call route_stage,5_2_detail_route,$(DECAP_ODB),$(SCRIPTS)/detail_route.tcl))
 $(eval $(call route_stage,6_final,$(ECO_ODB),$(SCRIPTS)/final.tcl,$(FLOW_SDC) $(SCRIPTS)/via_res.tcl))
+
+# Decap cells go into free sites beside the clock-tree leaves, the clock
+# gates, the queue's crossbars and the macro pins after global routing and its
+# repairs, and ahead of detailed routing, which routes around them.
+$(eval $(call stamp,5_1_decap,$(FLOW_DIR)/5_1_global_route.odb $(SCRIPTS)/decap.py))
+$(DECAP_ODB): $(STAMP_DIR)/5_1_decap.sha256
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	IN_ODB=$(FLOW_DIR)/5_1_global_route.odb OUT_ODB=$@ DECAP_REPORT=$(REPORT_DIR)/decap.rpt \
+	openroad -threads $(THREADS) -python -exit $(SCRIPTS)/decap.py > $(LOG_DIR)/5_1_decap.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/5_1_decap.log; exit 1; }
 
 # The ECO edits the routed database in one session (eco.tcl) and routes the
 # changed nets in sessions of their own (eco_route.sh), which start the
@@ -74,6 +85,33 @@ CLOCK_CORNERS := SS TT FF
 
 $(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_report,cts,$(CTS_ODB),$(corner))))
 $(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_report,final,$(FINAL_ODB),$(corner),SPEF=$(FLOW_DIR)/6_final.spef)))
+
+# ------------------------------------------------------------------------------
+# Spare cells and scan enable
+# ------------------------------------------------------------------------------
+
+# Spare groups, their share of the cell area and their reach from the control
+# units, on the placed and on the final database.
+SPARE_ODBS := $(PLACED_ODB) $(FINAL_ODB)
+
+spare-report: $(SPARE_ODBS)
+	@mkdir -p $(REPORT_DIR)
+	$(foreach odb,$(SPARE_ODBS),openroad -python -exit scripts/spare_report.py $(odb) \
+	  --report $(REPORT_DIR)/spares_$(basename $(notdir $(odb))).rpt &&) true
+
+# Depth, insertion and slew of the scan-enable tree at the shift clock
+# $(call scan_enable_report,CORNER)
+define scan_enable_report
+$(REPORT_DIR)/scan_enable_$(1).rpt: $(FINAL_ODB) scripts/scan_enable_report.tcl constraints/capelin_uoc.shift.sdc
+	IN_ODB=$(FINAL_ODB) SPEF=$(FLOW_DIR)/6_final.spef CORNER=$(1) REPORT=$$@ \
+	$(OPENROAD) scripts/scan_enable_report.tcl > $(LOG_DIR)/scan_enable_$(1).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/scan_enable_$(1).log; exit 1; }
+endef
+
+$(foreach corner,SS FF,$(eval $(call scan_enable_report,$(corner))))
+
+scan-enable-report: $(REPORT_DIR)/scan_enable_SS.rpt $(REPORT_DIR)/scan_enable_FF.rpt
+	@cat $^
 
 # ------------------------------------------------------------------------------
 # GDS

@@ -177,6 +177,8 @@ signoff: final gds
 	@$(call signoff_step,slvt_share,$(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/6_final.v)
 	@$(call signoff_step,bump_plan,$(PYTHON) scripts/bump_plan.py $(FINAL_ODB))
 	@$(call signoff_step,floorplan,$(CHECK_FLOORPLAN) --placed $(FLOW_DIR)/3_3_scan_stitch.odb)
+	@$(call signoff_step,spares,$(MAKE) --no-print-directory spare-report)
+	@$(call signoff_step,scan_enable,$(MAKE) --no-print-directory scan-enable-report)
 	@$(call signoff_step,views,$(MAKE) --no-print-directory views)
 	@$(call signoff_step,command,signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/full)
 	@$(call signoff_step,drop_maps,$(MAKE) --no-print-directory drop-maps)

@@ -66,7 +66,9 @@ report_corners "routed"
 # Open the route
 # ------------------------------------------------------------------------------
 
-remove_fillers
+# The decap cells placed ahead of detailed routing stay where they are
+# (placement status FIRM), so remove_fillers, which would take them out with
+# the fill, is not run, and the legalizer works around them.
 global_route -start_incremental
 
 set before {}

@@ -29,8 +29,9 @@ read_db $::env(IN_ODB)
 # ------------------------------------------------------------------------------
 
 # Every row is filled, with fillers of each threshold flavour, because the
-# kit's deck checks wells and implants across the rows. Decap cells are left
-# out, since added after routing they can break spacing to the wires.
+# kit's deck checks wells and implants across the rows. The decap cells were
+# placed ahead of detailed routing (decap.py), since added after routing they
+# can break spacing to the wires.
 set fillers {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -56,7 +57,7 @@ write_def $stem.def
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
       lappend physical [$master getName]
     }
   }
