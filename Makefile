@@ -189,3 +189,4 @@ clean-flow:
 -include flow/route.mk
 -include flow/views.mk
 -include flow/pdn.mk
+-include flow/eco_metal.mk
