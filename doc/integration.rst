@@ -155,14 +155,27 @@ output. The chain order is written by ``make place`` to
 A shift of one pattern takes 368 cycles, or 3.68 us at 100 MHz. The shift
 simulation of every chain on the final netlist passed in run release-5.
 
-``scan_en`` must be high before the shift clock starts and low again only
-after it stops, and it is held low in functional mode. In shift mode every
-scan and functional port has a budget of 2.0 ns of the 10 ns period
-(``constraints/capelin_uoc.shift.sdc``). During shift the functional outputs
-toggle, so the neighbours must ignore them, for example by being in shift or
-reset as well. No macro is read or written while ``scan_en`` is high. The
-scan enable is buffered inside the block as a chain of about 22 ``BUFx24``
-cells, which the shift-mode timing includes.
+``scan_en`` is held low in functional mode. In release 1.0, the released
+block, the shift mode holds it at 1 by case analysis, so no transition of it
+is timed: ``scan_en`` must be high before the shift clock starts and low
+again only after it stops, and it is buffered inside the block as a chain of
+``BUFx24`` cells (5 to 26 levels, up to 2.17 ns from the port at SS).
+
+Release 1.1, which is built by the flow as it now stands but is not yet
+signed off, drops that obligation. In its shift mode ``scan_en`` is a data
+input like any other port: the chip's test controller may switch it with the
+shift clock running, one shift cycle ahead of the capture pulse, and it must
+arrive within 2.0 ns of the shift clock edge (its input delay in
+``constraints/capelin_uoc.shift.sdc``, against the block's mean register
+clock, with a minimum of 0). Inside the block it is buffered from its west pin
+by a buffer tree of four levels (the port buffer, four ``BUFx16f``, 32
+``BUFx12f`` and 256 ``BUFx6f`` leaves, about 27 pins each), and its paths to
+every SE pin and every clock gate's test enable are timed at the shift clock
+at SS and FF.
+
+During shift the functional outputs toggle, so the neighbours must ignore
+them, for example by being in shift or reset as well. No macro is read or
+written while ``scan_en`` is high.
 
 6 Power, bumps and IR drop
 ==========================

@@ -657,6 +657,87 @@ beside the data macros, they were clocked up to 110 ps late (cts-1). The west
 pins span about 2,480 M4 tracks at the 0.048 um pitch, so they take about one
 track in six.
 
+6.4 Spare cells
+---------------
+
+Spare cells let a late logic fix be made by changing metal only (release
+1.1). They stand in groups that ``flow/scripts/spares.tcl`` places and fixes
+(placement status FIRM) before global placement, so that timing-driven
+placement and legalization build around them. The mix of one group follows
+the synthesized cell counts of the control units, in which AO21, NAND2, AND2,
+OA21, INV and AOI21 lead, and adds a buffer and two flops for a fix that needs
+a register. A group holds the cells given in the following table, all of the
+LVT flavour.
+
+==========  ============  =====  ==========================================
+Function    Master        Cells  Use
+==========  ============  =====  ==========================================
+nand2       ``NAND2x1``   2      two-input gates
+nor2        ``NOR2x1``    2
+and2        ``AND2x2``    1
+xnor2       ``XNOR2x2``   1      compare and parity
+inv         ``INVx1``     2      inversion, or a delay as a pair
+ao21        ``AO21x1``    1      and-or and or-and gates
+oa21        ``OA21x2``    1
+aoi21       ``AOI21x1``   1
+oai21       ``OAI21x1``   1
+buf         ``BUFx2``     1      repeater
+dff         ``DFFHQNx1``  2      register, not a scan flop
+tielo       ``TIELOx1``   1      ties every spare input
+tiehi       ``TIEHIx1``   1      a constant one for a fix, output open
+==========  ============  =====  ==========================================
+
+Every input of a group's gates and the D pin of its flops are on the group's
+tie net (``spare_gNN_lo``), and every spare output is open. A fix cuts an
+input from the tie net and joins it to its new net, which is a change of metal
+and vias only. The gates and ties are marked dont-touch, so that repair leaves
+them as they are. The spare flops are plain ``DFFHQNx1`` cells in no scan
+chain. A group takes two adjacent rows over about 4.6 um, with two free sites
+between cells and at both ends for the legalizer's padding.
+
+The 49 groups stand on an even grid in each standard-cell region, finer where
+a late control fix is likeliest, as given in the following table. The west
+logic holds the FTQ and the miss, flush and delivery control, and the east
+strip holds the rename output and the read crossbar. A grid point over a macro or its halo is dropped.
+
+=======================  ======  =================================
+Region                   Groups  Grid
+=======================  ======  =================================
+West logic               17      3 x 7 points, 19.1 x 20.3 um
+Compare channel          2       at 30% and 70% of its height
+Band over the data row   10      5 x 2 points, 27.4 x 27.9 um
+Data channels            6       two in each, at 25% and 70%
+East strip               14      2 x 7 points, 17.6 x 20.3 um
+=======================  ======  =================================
+
+The CLK pin of every spare flop is on the core clock from the start, so the
+tree builder takes the 98 spare flops as sinks like any other register and
+each sits on a leaf net near it. A fix then joins only D and QN. The tree,
+its balance and the clock checks of the released block already include them,
+and an ECO changes no clock net. They add 98 of about 6,000 clock sinks
+(1.6%), clocked every cycle, and their D is tied low, so they hold 0 after the
+first edge. A clock pin tied low and joined to a leaf only in the ECO would
+instead change that leaf's load and skew after sign-off.
+
+The groups and their reach are reported by ``scripts/spare_report.py``
+(``make spare-report``). The figures are given in section 11.
+
+6.5 Decoupling cells
+--------------------
+
+Decoupling cells (``DECAPx1`` to ``DECAPx10``, LVT) are placed by
+``flow/scripts/decap.py`` after global routing and its repairs and before
+detailed routing, which then routes around them. Added after routing they can
+break spacing to the wires. They go into the free sites beside the clock-tree
+leaf buffers and the clock gates (within 1.0 and 0.5 um, in their own row and
+the rows above and below), beside the queue's write and read crossbars (within
+0.5 um, in their own row only, so that an ECO still finds free sites among
+them) and in a 1 um band beyond the halo along each macro's pin edge. The
+cells are fixed (FIRM), so that the ECO's legalizer works around them, and
+the rest of the free area is filled with filler cells at the final stage.
+Their count and area by region are written to
+``build/flow/reports/decap.rpt`` and given in section 11.
+
 7 Clocks and modes
 ==================
 
@@ -672,7 +753,7 @@ modes are given in the following table.
 Mode       SDC clock     Period      Case analysis    Uncertainty (setup, hold)
 =========  ============  ==========  ===============  =========================
 ``func``   ``clk``       1.176 ns    ``scan_en`` 0    35 ps, 8 ps
-``shift``  ``scan_clk``  10.0 ns     ``scan_en`` 1    35 ps, 8 ps
+``shift``  ``scan_clk``  10.0 ns     none             35 ps, 8 ps
 =========  ============  ==========  ===============  =========================
 
 Both modes are timed at SS (0.63 V, 100 C), TT and FF, with 5% OCV on cells
@@ -681,9 +762,14 @@ and nets. The macro Liberty models are typical-only, so their cell arcs take a
 delays are set against the mean clock arrival of the block's registers at
 each corner, so they exclude the tree's insertion delay. Every register on a
 port path must then lie within 5% of the period (58.8 ps) of that mean. In
-shift mode every port has a 2.0 ns budget. The flow's own SDC leaves
-``scan_en`` free, so that placement and repair also see the shift paths and
-fix their hold.
+shift mode every port has a 2.0 ns budget. The shift mode holds no port by
+case analysis. The chip's test controller switches ``scan_en`` with the shift
+clock running, a shift cycle ahead of the capture pulse, so its paths from the
+port to every scan flop's SE pin and every clock gate's test enable are timed
+at the shift clock, at SS and FF, within that budget (release 1.1; release
+1.0 held ``scan_en`` at 1 in this mode and timed no transition of it). The
+flow's own SDC leaves ``scan_en`` free, so that placement and repair also see
+the shift paths and fix their hold, and times only its hold.
 
 7.2 Clock tree
 --------------
@@ -729,7 +815,9 @@ Worst and 20th-worst gating check, SS          +11.4 ps,   0           eco-4 (fl
 8 Scan and clock gating
 =======================
 
-Every flop is a scan flop. ``SDFHx*`` has only a QN output, so chains invert.
+Every functional flop is a scan flop. The 98 spare flops of release 1.1
+(section 6.4) are plain ``DFFHQNx1`` cells in no chain. ``SDFHx*`` has only
+a QN output, so chains invert.
 Every flop is on the rising edge, so no chain changes edge and no lock-up
 latch is needed. The block has 5,881 flops (synth-2), against a pre-synthesis
 estimate of about 5,600 at a queue of 24 entries. The 16 chains are stitched

@@ -91,6 +91,10 @@ release-5    32      sign-off     +10.1     0           +5.1      -         0   
 signoff-11   32      sign-off     +10.1     0           +5.1      -         0       16,230      release_third.rst
 xing-1       32      crossings    -         -           -         -         -       -           closure_first.rst
 floorplan-3  32      drop run 10  -         -           -         -         -       -           pdn_drop_runs.rst
+place-s1     32      placement    -         -           -         -         -       -           release11_first.rst
+place-s2     32      placement    +2.4      0           +11.7     -         -       -           release11_first.rst
+route-s2     32      global rt.   +9.8      0           +12.0     0         -       -           release11_first.rst
+spare-1      32      ECO edits    +6.6      0           +5.3      0         0       -           release11_first.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
 
 The DRC figures are the router's own counts: after the initial pass for
@@ -155,3 +159,8 @@ database. release-5 is ``make signoff THREADS=12 RELEASE=1`` from a clean
 clone of ``4071fe3``, the release run of release 1.0, in which every step
 passed, and signoff-11 the ``--record`` run on its database
 (``runs/release_third.rst``).
+
+place-s1 and place-s2 are trial placements of release 1.1's spare and
+scan-enable stages, route-s2 carried place-s2 to global route, and spare-1
+is ``make signoff THREADS=12 RELEASE=1`` on a copy of the working tree of
+``2d06a59``, stopped in its ECO route (``runs/release11_first.rst``).

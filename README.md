@@ -86,6 +86,42 @@ of their inputs changes.
 
 ## Status
 
+Release 1.1 is in work and is not signed off. Release 1.0 is the released
+block, built from tag `v1.0` (commit `4071fe3`), and every figure in the
+table above is release 1.0's. The flow on `main` now builds release 1.1 from
+the same RTL, and a clean clone of `main` no longer rebuilds release 1.0's
+database; `git checkout v1.0` does. Release 1.1 adds, against 1.0:
+
+- 49 spare-cell groups of 17 cells (90.7 um2, 1.39% of the cell area), placed
+  and fixed before global placement, each input on its group's tie, outputs
+  open, the two flops of each group on the clock tree from the start; the
+  reach from the control units' cells to the nearest spare of each function
+  is at most 20.1 um at placement (`make spare-report`, specification
+  section 6.4),
+- decap cells beside the clock-tree leaves, clock gates, queue crossbars and
+  macro pin edges, ahead of detailed routing (23,659 cells, 2,339.1 um2 in
+  spare-1; specification section 6.5),
+- a four-level scan-enable tree from the west port in place of repair's
+  chain of `BUFx24` (5 to 26 levels, up to 2.17 ns at SS in release 1.0),
+  and a shift mode that times the `scan_en` transition at the shift clock
+  instead of holding it by case analysis (`make scan-enable-report`),
+- `make eco-metal`, a metal-only ECO rehearsal stage with its own sign-off
+  configuration (`signoff/capelin_uoc_eco_metal.toml`, `[frozen]`).
+
+Its first full run, spare-1 (`runs/release11_first.rst`), routed with 0
+violations and was stopped in its ECO route by the out-of-memory killer
+while a second router ran beside it; the session ended before the rerun
+finished. Open for release 1.1: the final database, the sign-off command's
+run (`--release`) and the own scripts on it, the closure margins (the flow
+read +6.6 ps of setup after the ECO's repair in spare-1, against +10), DRC
+draws, the views and `runs/signoff.csv` again, the release run from a clean
+clone and tag `v1.1`, the metal-only rehearsal on release 1.1's own database
+(so far only on a scratch base from release 1.0, where it routed in one pass
+and passed every sign-off check but `record`), and the trace of the ECO
+router's DRT-1231 stop. The sign-off command has not yet judged the spare
+and decap cells as laid out; its `structure` and `equiv` checks passed with
+the spares on a placed database, with no entry.
+
 Release 1.0. Figures are from the RTL of commit `f2ef54c` (frozen), the flow
 of commit `4071fe3` and the runs recorded in `runs/` (`runs/release_third.rst`
 for the release run release-5, the record run signoff-11, the drop runs
