@@ -27,6 +27,7 @@ RUN_TIMEOUT = 1500
 
 SCAN_FLOP = re.compile(r"^SDFH\w+_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w+_ASAP7_75t_\w+$")
+PLAIN_FLOP = re.compile(r"^DFFHQNx\w+_ASAP7_75t_\w+$")
 MACRO_ENABLE_PIN = "ce_in"
 
 
@@ -381,6 +382,22 @@ def check_scan_flop(cell):
         raise CheckError(f"{cell['name']}: QN is '{pins['QN']['function']}', the hand model drives the stored state")
 
 
+# The spare flops are plain flops in no chain, modelled as a scan flop whose
+# scan enable is held low.
+def check_plain_flop(cell):
+    pins = cell["pins"]
+    if cell["storage"] != "ff" or cell["clocked_on"] != "CLK" or not cell["next_state"]:
+        raise CheckError(f"{cell['name']}: not a rising-edge flop in Liberty")
+    if set(pins) - {"VDD", "VSS"} != {"CLK", "D", "QN"}:
+        raise CheckError(f"{cell['name']}: pins {sorted(pins)} differ from the hand model")
+    next_state = Function(cell["next_state"])
+    for d in (False, True):
+        if next_state.evaluate({"D": d}) != scan_flop_next(d, False, False):
+            raise CheckError(f"{cell['name']}: next_state '{cell['next_state']}' differs from the hand model")
+    if pins["QN"]["function"] not in ("IQN",):
+        raise CheckError(f"{cell['name']}: QN is '{pins['QN']['function']}', the hand model drives the stored state")
+
+
 def check_clock_gate(cell):
     pins = cell["pins"]
     if cell["gating"] != "latch_posedge_precontrol":
@@ -433,6 +450,12 @@ def write_cell_models(netlist, platform, path):
                       "  clock_gate_core u_cell (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));",
                       "endmodule", ""]
             counts["gate"] += 1
+        elif PLAIN_FLOP.match(name):
+            check_plain_flop(cell)
+            lines += [f"module {name} ({header});",
+                      "  scan_flop_core u_cell (.CLK(CLK), .D(D), .SE(1'b0), .SI(1'b0), .QN(QN));",
+                      "endmodule", ""]
+            counts["flop"] += 1
         elif cell["storage"]:
             raise CheckError(f"sequential cell {name} has no hand model")
         else:
