@@ -67,17 +67,39 @@ Compare channel         146    28.4
 Block                   23,659 2,339.1
 ======================  =====  ==========
 
-The ECO route of spare-1 was killed by the kernel's out-of-memory killer
-while a second router (the rehearsal of ``make eco-metal`` on a scratch base)
-ran beside it::
+The ECO route of spare-1 was first killed by the kernel's out-of-memory
+killer while a second router (the rehearsal of ``make eco-metal`` on a
+scratch base) ran beside it::
 
     Out of memory: Killed process 15121 (openroad.bin) ... anon-rss:26572208kB
     eco_route: attempt 1 failed without a pin to clear
 
-It was started again alone, and the session ended before it finished. So
-no final database, GDS, sign-off run, view or drop figure of release 1.1
-exists yet. Its setup after the ECO's repair reads +6.6 ps in the flow's
-own timing, under the +10 ps closure margin; release-5 read +10.5 ps there.
+Started again alone, it routed the ECO's 30 nets in one pass in 29 minutes,
+with no DRT-1231 stop (release-5 needed a second attempt) and 0 violations::
+
+    eco_route: attempt 1
+    eco_route: 0 more nets lost their wire
+    eco_route: 0 violations
+
+The final stage then read the following, in the flow's own timing on its
+extraction (not the sign-off command's):
+
+======================================  ==============  ==============
+Figure                                  release-5       spare-1
+======================================  ==============  ==============
+Setup at SS (WC)                        +10.5 ps        +6.6 ps
+Hold at FF (BC)                         +5.1 ps         +1.1 ps
+Design area                             16,230 um2      16,372 um2
+Spare share of the cell area            none            1.30%
+Spare reach, worst function (buf)       none            20.1 um
+======================================  ==============  ==============
+
+Both closure margins (+10 ps setup, +5 ps hold) are missed in spare-1, which
+release 1.0 met. No attempt at them was made in this session. The own
+scripts of ``make signoff`` passed on spare-1 except the scan shift
+simulation, which had no model of the spare flops' cell; that was mended
+afterwards (the rerun on CI's stitched netlist passed). The sign-off command
+had not ended on spare-1 when the session ended.
 
 3 Scan enable before the tree
 =============================
@@ -96,8 +118,19 @@ Insertion, fall            130 to 2,168 ps  70 to 1,704 ps
 Slew at sinks, worst/mean  249 / 115 ps     260 / 114 ps
 =========================  ===============  ===============
 
-On spare-1's placement (estimate) the tree reads four levels from the port
-buffer. The after figures on extracted wire wait for the final database.
+After, on spare-1's final database with its extraction (the tree and the
+hold buffers that repair put on its root):
+
+=========================  ===============  ===============
+Figure                     SS               FF
+=========================  ===============  ===============
+Sinks                      6,862            6,862
+Buffers                    295              295
+Depth                      4 to 6 levels    4 to 6 levels
+Insertion, rise            170 to 370 ps    99 to 248 ps
+Insertion, fall            168 to 378 ps    103 to 267 ps
+Slew at sinks, worst/mean  114 / 71 ps      76 / 40 ps
+=========================  ===============  ===============
 
 4 Checks seen to fail
 =====================
@@ -118,7 +151,7 @@ metal-only rehearsal on release 1.1's own database were not run. The
 rehearsal ran only on a scratch base (release 1.0 with one group added),
 where its stage routed in one pass and its sign-off run passed every check
 but ``record`` (no row for that configuration). The DRT-1231 stop of the
-ECO route was not traced: on release-5 the pin's net (a segment of the old
-scan-enable chain) was not among the 20 nets that the ECO changed, and no
-neighbour within 3 um had moved or changed. Whether the tree removes it is
-not known until spare-1's ECO route ends.
+ECO route was not traced to its cause: on release-5 the pin's net (a segment
+of the old scan-enable chain, spanning most of the block) was not among the
+20 nets that the ECO changed, and no neighbour within 3 um had moved or
+changed. With the tree in its place, spare-1's ECO route did not stop.

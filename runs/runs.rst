@@ -94,7 +94,7 @@ floorplan-3  32      drop run 10  -         -           -         -         -   
 place-s1     32      placement    -         -           -         -         -       -           release11_first.rst
 place-s2     32      placement    +2.4      0           +11.7     -         -       -           release11_first.rst
 route-s2     32      global rt.   +9.8      0           +12.0     0         -       -           release11_first.rst
-spare-1      32      ECO edits    +6.6      0           +5.3      0         0       -           release11_first.rst
+spare-1      32      final        +6.6      0           +1.1      0         0       16,372      release11_first.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
 
 The DRC figures are the router's own counts: after the initial pass for
@@ -163,4 +163,4 @@ passed, and signoff-11 the ``--record`` run on its database
 place-s1 and place-s2 are trial placements of release 1.1's spare and
 scan-enable stages, route-s2 carried place-s2 to global route, and spare-1
 is ``make signoff THREADS=12 RELEASE=1`` on a copy of the working tree of
-``2d06a59``, stopped in its ECO route (``runs/release11_first.rst``).
+``2d06a59``; its figures are the final stage's (``runs/release11_first.rst``).

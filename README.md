@@ -109,17 +109,18 @@ database; `git checkout v1.0` does. Release 1.1 adds, against 1.0:
   configuration (`signoff/capelin_uoc_eco_metal.toml`, `[frozen]`).
 
 Its first full run, spare-1 (`runs/release11_first.rst`), routed with 0
-violations and was stopped in its ECO route by the out-of-memory killer
-while a second router ran beside it; the session ended before the rerun
-finished. Open for release 1.1: the final database, the sign-off command's
-run (`--release`) and the own scripts on it, the closure margins (the flow
-read +6.6 ps of setup after the ECO's repair in spare-1, against +10), DRC
-draws, the views and `runs/signoff.csv` again, the release run from a clean
-clone and tag `v1.1`, the metal-only rehearsal on release 1.1's own database
-(so far only on a scratch base from release 1.0, where it routed in one pass
-and passed every sign-off check but `record`), and the trace of the ECO
-router's DRT-1231 stop. The sign-off command has not yet judged the spare
-and decap cells as laid out; its `structure` and `equiv` checks passed with
+violations, and its ECO route (rerun alone after the out-of-memory killer
+stopped it beside a second router) routed in one pass with no DRT-1231
+stop. Its final stage reads setup +6.6 ps and hold +1.1 ps in the flow's
+own timing, so both closure margins (+10 and +5 ps) are missed, against
++10.1 and +5.1 ps in release 1.0. The scan-enable tree reaches its 6,862
+pins in 4 to 6 levels, at most 378 ps at SS, with 114 ps of slew. Open for
+release 1.1: the closure margins, the sign-off command's run (`--release`)
+on its final database, DRC draws, the views and `runs/signoff.csv` again,
+the release run from a clean clone and tag `v1.1`, and the metal-only
+rehearsal on release 1.1's own database (so far only on a scratch base from
+release 1.0, where it routed in one pass and passed every sign-off check but
+`record`). The sign-off command's `structure` and `equiv` checks passed with
 the spares on a placed database, with no entry.
 
 Release 1.0. Figures are from the RTL of commit `f2ef54c` (frozen), the flow
