@@ -121,7 +121,9 @@ the release run from a clean clone and tag `v1.1`, and the metal-only
 rehearsal on release 1.1's own database (so far only on a scratch base from
 release 1.0, where it routed in one pass and passed every sign-off check but
 `record`). The sign-off command's `structure` and `equiv` checks passed with
-the spares on a placed database, with no entry.
+the spares on a placed database, with no entry. `.ci/run` passed on a clean
+clone of `66eb14f` (the flow of release 1.1 as landed) with an empty HOME in
+1,311 s; the later commits change only records and the README.
 
 Release 1.0. Figures are from the RTL of commit `f2ef54c` (frozen), the flow
 of commit `4071fe3` and the runs recorded in `runs/` (`runs/release_third.rst`
