@@ -98,8 +98,15 @@ Both closure margins (+10 ps setup, +5 ps hold) are missed in spare-1, which
 release 1.0 met. No attempt at them was made in this session. The own
 scripts of ``make signoff`` passed on spare-1 except the scan shift
 simulation, which had no model of the spare flops' cell; that was mended
-afterwards (the rerun on CI's stitched netlist passed). The sign-off command
-had not ended on spare-1 when the session ended.
+afterwards (the rerun on CI's stitched netlist passed). The sign-off command's run inside spare-1's ``make signoff`` (``--release``)
+ended ``SIGNOFF FAIL``: 27 groups passed, and ``clocks``, ``rebuilt`` and
+``record`` failed. ``rebuilt`` and ``record`` fail because the committed
+views and ``runs/signoff.csv`` are release 1.0's. ``clocks`` is a real
+fault of release 1.1: the clock-pin slew at TT is 78.9 ps against the 60 ps
+limit, in both modes, and its cause was not read in this session. The
+command read setup +6.4 ps at SS and hold +1.1 ps at FF (shift mode: setup
++7.36 ns, hold +1.1 ps), static drop 1.75% at the workload's power, 57.7 mW
+at TT and 0 router violations. The shift-mode timing of ``scan_en`` passed.
 
 3 Scan enable before the tree
 =============================

@@ -114,9 +114,11 @@ stopped it beside a second router) routed in one pass with no DRT-1231
 stop. Its final stage reads setup +6.6 ps and hold +1.1 ps in the flow's
 own timing, so both closure margins (+10 and +5 ps) are missed, against
 +10.1 and +5.1 ps in release 1.0. The scan-enable tree reaches its 6,862
-pins in 4 to 6 levels, at most 378 ps at SS, with 114 ps of slew. Open for
-release 1.1: the closure margins, the sign-off command's run (`--release`)
-on its final database, DRC draws, the views and `runs/signoff.csv` again,
+pins in 4 to 6 levels, at most 378 ps at SS, with 114 ps of slew. The sign-off command
+(`--release`) on it ended `SIGNOFF FAIL` on `clocks` (clock-pin slew at TT
+78.9 ps against 60, cause not read), besides `rebuilt` and `record`, which
+hold release 1.0's views and record. Open for release 1.1: the clock-pin
+slew, the closure margins, DRC draws, the views and `runs/signoff.csv` again,
 the release run from a clean clone and tag `v1.1`, and the metal-only
 rehearsal on release 1.1's own database (so far only on a scratch base from
 release 1.0, where it routed in one pass and passed every sign-off check but
