@@ -99,35 +99,50 @@ def parse_packet(data):
 # -----------------------------------------------------------------------------
 
 class LineBuilder:
+    """Line builder of the fetch link.
+
+    A held partial line that holds the first instruction of a block (start)
+    leaves at the next event: a joining block that leaves it under six
+    instructions closes it at its joined count. A held line without a block's
+    start waits for the next block while blocks follow, and leaves at a gap
+    or a packet of another kind.
+    """
 
     def __init__(self):
         self.partial = None
+        self.start = False
 
     def accept(self, pc, count):
         lines = []
         if self.partial and pc == next_pc(*self.partial):
             start, total = self.partial[0], self.partial[1] + count
+            if self.start and total < LINE_OPS:
+                self.partial, self.start = None, False
+                return [(start, total)]
         else:
             if self.partial:
                 lines.append(self.partial)
             start, total = pc, count
 
+        holds_start = total < LINE_OPS
         while total >= LINE_OPS:
             lines.append((start, LINE_OPS))
             start = next_pc(start, LINE_OPS)
             total -= LINE_OPS
 
         self.partial = (start, total) if total else None
+        self.start = holds_start and self.partial is not None
         assert len(lines) <= 2
         return lines
 
     def idle(self):
         lines = [self.partial] if self.partial else []
-        self.partial = None
+        self.clear()
         return lines
 
     def clear(self):
         self.partial = None
+        self.start = False
 
 
 # -----------------------------------------------------------------------------
@@ -243,9 +258,12 @@ class UocModel:
         self.allocate(self.builder.idle())
 
     def configure(self, enables, threshold):
+        # The packet's settings are in force from the edge that samples it,
+        # so the held line that leaves in its cycle is looked up under them.
         self.enables = enables & ALL_WAYS
         self.threshold = threshold & 0xF
         self.tags.clear_ways(~self.enables & ALL_WAYS)
+        self.no_block()
 
     def packet(self, data):
         kind, fields = parse_packet(data)
@@ -253,6 +271,8 @@ class UocModel:
             self.accept_block(*fields)
         elif kind == KIND_CONFIG:
             self.configure(*fields)
+        else:
+            self.no_block()
 
     def allocate(self, lines):
         for pc, count in lines:

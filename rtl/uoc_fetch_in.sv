@@ -70,32 +70,46 @@ module uoc_fetch_in (
   assign block_partial = block & partial_valid;
   assign join_block    = block_partial & sequential;
 
-  // Joined block
+  // Joined block. A held line that holds the first instruction of a block
+  // (partial_start) leaves in the cycle after that block, so a joining block
+  // that leaves it under six instructions closes it at its joined count.
+  logic       partial_start;
   logic [3:0] join_total;
   logic [1:0] join_lines;
+  logic       join_close;
+  logic [1:0] join_alloc;
   logic [3:0] join_rest;
 
   assign join_total = {1'b0, partial_count} + block_size;
   assign join_lines = (join_total >= 4'd12) ? 2'd2 : ((join_total >= 4'd6) ? 2'd1 : 2'd0);
-  assign join_rest  = join_total - 4'(6 * join_lines);
+  assign join_close = join_block & partial_start & (join_lines == 2'd0);
+  assign join_alloc = join_close ? 2'd1 : join_lines;
+  assign join_rest  = join_close ? 4'd0 : join_total - 4'(6 * join_lines);
 
-  // Block alone, after a held line is closed, or no block
+  // Block alone, after a held line is closed, or no block. In a cycle without
+  // an accepted block the held line leaves if an FTQ entry is free at the
+  // start of the cycle and it holds the first instruction of a block, or no
+  // fetch block waits on the link (fb_valid low or a packet of another kind).
+  logic       block_waiting;
   logic       emit_alone;
   logic       alone_lines;
   logic [3:0] alone_rest;
   logic [1:0] other_alloc;
 
-  assign emit_alone  = ~fb_valid & partial_valid & (free_count != 5'd0);
+  assign block_waiting = fb_valid & (fb_data[63:62] == KIND_BLOCK);
+  assign emit_alone  = ~block & partial_valid & (free_count != 5'd0)
+                     & (partial_start | ~block_waiting);
   assign alone_lines = block_size >= 4'd6;
   assign alone_rest  = alone_lines ? block_size - 4'd6 : block_size;
   assign other_alloc = block ? ({1'b0, alone_lines} + {1'b0, partial_valid}) : {1'b0, emit_alone};
 
   // Lines to the FTQ
   assign line0_pc    = partial_valid ? partial_pc : block_pc;
-  assign line0_count = (partial_valid & ~join_block) ? partial_count : 3'd6;
+  assign line0_count = (partial_valid & ~join_block) ? partial_count
+                     : (join_close ? join_total[2:0] : 3'd6);
   assign line1_pc    = join_block ? partial_plus_six : block_pc;
   assign line1_count = 3'd6;
-  assign alloc_count = join_block ? join_lines : other_alloc;
+  assign alloc_count = join_block ? join_alloc : other_alloc;
 
   // Partial line state
   logic [3:0] rest;
@@ -124,6 +138,7 @@ module uoc_fetch_in (
     base_lines    <= join_block ? join_lines : {1'b0, alone_lines};
     partial_count <= rest[2:0];
     partial_end   <= block_pc + 46'(block_size);
+    partial_start <= join_block ? (join_lines == 2'd0) : ~alone_lines;
   end
 
   // ---------------------------------------------------------------------------
@@ -143,7 +158,7 @@ module uoc_fetch_in (
   assign room[2]    = free_count >= 5'd4;
   assign room[3]    = free_count >= 5'd5;
   assign other_room = room[other_alloc];
-  assign join_room  = room[join_lines];
+  assign join_room  = room[join_alloc];
   assign roomy      = join_block ? join_room : other_room;
 
   // The raw rst_n and flush_redirect clear the next state, so no block is taken

@@ -361,7 +361,7 @@ def test_line_cuts():
     assert builder.partial == (start + 48, 1)
 
 
-def test_config_packet_keeps_partial_line():
+def test_packet_sends_partial_line():
     model = UocModel()
     start = 0x3000
     model.packet(block_packet(start, 4))
@@ -369,8 +369,33 @@ def test_config_packet_keeps_partial_line():
     model.packet(3 << 62)
     model.packet(block_packet(start + 16, 2))
 
-    assert [(line.pc, line.count) for line in model.lines] == [(start, 6)]
+    assert [(line.pc, line.count) for line in model.lines] == [(start, 4)]
+    assert model.builder.partial == (start + 16, 2)
     assert (model.enables, model.threshold) == (0x7F, 3)
+
+    model.packet(block_packet(start + 24, 8))
+    model.packet(2 << 62)
+    assert [(line.pc, line.count) for line in model.lines] == [
+        (start, 4), (start + 16, 6), (start + 40, 4)]
+    assert model.builder.partial is None
+
+
+def test_partial_line_with_block_start_leaves_at_next_block():
+    builder = LineBuilder()
+    start = 0x4000
+
+    assert builder.accept(start, 2) == []
+    assert builder.accept(start + 8, 2) == [(start, 4)]
+    assert builder.accept(start + 16, 2) == []
+    assert builder.idle() == [(start + 16, 2)]
+
+    assert builder.accept(start, 3) == []
+    assert builder.accept(start + 12, 5) == [(start, 6)]
+    assert builder.partial == (start + 24, 2) and not builder.start
+    assert builder.accept(start + 32, 3) == []
+    assert builder.partial == (start + 24, 5) and builder.start
+    assert builder.accept(start + 44, 1) == [(start + 24, 6)]
+    assert builder.partial is None
 
 
 def test_code_write_flush():
