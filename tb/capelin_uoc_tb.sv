@@ -316,6 +316,77 @@ module capelin_uoc_tb;
     end
   endtask
 
+  // Packets queued at once go back to back with fb_ready high, because the
+  // source places the next packet in the cycle after a transfer. A gap or a
+  // packet out of order fails the case, since it would hide a held line.
+  typedef logic [63:0] packet_list_t[$];
+
+  task automatic send_packets(packet_list_t packets, output int unsigned raised);
+    int unsigned raised_before;
+    int unsigned sent;
+    int unsigned waited;
+    longint      first_cycle;
+
+    raised_before = scoreboard.requests_raised;
+    foreach (packets[index])
+      source.push(packets[index]);
+
+    sent   = 0;
+    waited = 0;
+    while (sent < packets.size() && waited < 100) begin
+      step();
+      waited++;
+      if (fb_valid && fb_ready && rst_n) begin
+        if (sent == 0)
+          first_cycle = cycle_now;
+        if (cycle_now != first_cycle + longint'(sent) || fb_data != packets[sent])
+          fail(test_name, $sformatf("packet %0d of %0d sent in cycle %0d, expected packet %h back to back in cycle %0d",
+                                    sent, packets.size(), cycle_now, packets[sent], first_cycle + longint'(sent)));
+        sent++;
+      end
+    end
+    if (sent < packets.size())
+      fail(test_name, $sformatf("%0d of %0d packets sent after %0d cycles", sent, packets.size(), waited));
+
+    drain();
+    raised = scoreboard.requests_raised - raised_before;
+  endtask
+
+  // Block of eight, then twelve idle cycles on the link. fb_data is forced to
+  // the block's own packet throughout, so the idle link reads as kind 0 while
+  // fb_valid is low, and the held remainder must leave regardless.
+  task automatic send_block_on_stale_link(logic [47:0] pc, output int unsigned raised);
+    logic [63:0] packet;
+    int unsigned raised_before;
+    int unsigned waited;
+    bit          sent;
+
+    raised_before = scoreboard.requests_raised;
+    packet        = block_packet(pc, 8, noise());
+    force fb_data = packet;
+    source.push(packet);
+
+    sent   = 0;
+    waited = 0;
+    while (!sent && waited < 100) begin
+      step();
+      waited++;
+      sent = fb_valid && fb_ready && rst_n;
+    end
+    if (!sent)
+      fail(test_name, $sformatf("block of 8 at PC %h not sent after %0d cycles", pc, waited));
+
+    for (int cycle = 0; cycle < 12; cycle++) begin
+      step();
+      if (fb_valid)
+        fail(test_name, $sformatf("fb_valid high in cycle %0d after the block of 8 at PC %h, expected an idle link", cycle, pc));
+    end
+    release fb_data;
+
+    drain();
+    raised = scoreboard.requests_raised - raised_before;
+  endtask
+
   // Resident hit lines that hold a given number of ops, the short line first
   logic [47:0] filler_pc[$];
   int unsigned filler_count[$];
@@ -535,11 +606,20 @@ module capelin_uoc_tb;
 
   // Hit and pass-through latency from an idle block with all credits
   task automatic test_latency();
-    logic [47:0] pc;
-    int unsigned raised;
-    int unsigned block;
-    int          latency;
-    int unsigned sizes[4] = '{6, 8, 3, 1};
+    logic [47:0]  pc;
+    int unsigned  raised;
+    int unsigned  block;
+    int           latency;
+    int unsigned  sizes[4] = '{6, 8, 3, 1};
+    int unsigned  passes;
+    packet_list_t packets;
+    logic [47:0]  remainder_pc;
+    int           remainder_latency;
+    string        follow_names[5] = '{"block of 2 then a configuration packet",
+                                      "block of 2 then three packets of kind 2",
+                                      "block of 2 then three packets of kind 3",
+                                      "block of 2 then a sequential block of 2",
+                                      "block of 2 then two sequential blocks of 2"};
 
     quiet_models();
     hit_latency = 0;
@@ -561,6 +641,78 @@ module capelin_uoc_tb;
       if (latency > hit_latency)
         hit_latency = latency;
     end
+
+    // Block of two, then other packets back to back
+    foreach (follow_names[follow]) begin
+      pc      = fresh_pc();
+      packets = '{block_packet(pc, 2, noise())};
+      case (follow)
+        0: packets.push_back(config_packet(scoreboard.last_enable, scoreboard.last_threshold, noise()));
+        1: repeat (3) packets.push_back(other_packet(2'd2, noise()));
+        2: repeat (3) packets.push_back(other_packet(2'd3, noise()));
+        3: packets.push_back(block_packet(pc + 48'd8, 2, noise()));
+        4: begin
+          packets.push_back(block_packet(pc + 48'd8, 2, noise()));
+          packets.push_back(block_packet(pc + 48'd16, 2, noise()));
+        end
+      endcase
+
+      // One pass leaves fill mode, so the sequence repeats until a pass
+      // raises no request and the block is back in deliver mode.
+      passes = 0;
+      do begin
+        send_packets(packets, raised);
+        passes++;
+      end while (raised != 0 && passes < 8);
+      if (raised != 0)
+        fail(test_name, $sformatf("%s at PC %h still misses after 8 passes", follow_names[follow], pc));
+
+      step(20);
+      block = scoreboard.blocks_accepted;
+      send_packets(packets, raised);
+      latency = scoreboard.block_latency.exists(block) ? int'(scoreboard.block_latency[block]) : -1;
+      $display("hit latency, %s: %0d cycles", follow_names[follow], latency);
+      if (raised != 0)
+        fail(test_name, $sformatf("%s at PC %h missed in the latency case", follow_names[follow], pc));
+      if (latency != 7)
+        fail(test_name, $sformatf("hit latency %0d cycles for a %s, expected 7", latency, follow_names[follow]));
+      if (latency > hit_latency)
+        hit_latency = latency;
+    end
+
+    // Block of eight with kind 0 on the idle link. Its remainder enters the
+    // FTQ at edge 1, so rename takes it one edge after the first line.
+    pc           = fresh_pc();
+    remainder_pc = pc + 48'd24;
+    passes       = 0;
+    do begin
+      send_block_on_stale_link(pc, raised);
+      passes++;
+    end while (raised != 0 && passes < 8);
+    if (raised != 0)
+      fail(test_name, $sformatf("lines (%h, 6) and (%h, 2) still miss after 8 passes", pc, remainder_pc));
+
+    step(20);
+    block = scoreboard.blocks_accepted;
+    scoreboard.rename_cycle.delete(pc);
+    scoreboard.rename_cycle.delete(remainder_pc);
+    scoreboard.log_cycles = 1;
+    send_block_on_stale_link(pc, raised);
+    scoreboard.log_cycles = 0;
+    latency           = scoreboard.block_latency.exists(block) ? int'(scoreboard.block_latency[block]) : -1;
+    remainder_latency = latency >= 0 && scoreboard.rename_cycle.exists(pc) && scoreboard.rename_cycle.exists(remainder_pc)
+                      ? latency + int'(scoreboard.rename_cycle[remainder_pc] - scoreboard.rename_cycle[pc]) : -1;
+    $display("hit latency, block of 8 with kind 0 on the idle link: %0d cycles", latency);
+    $display("remainder line latency, block of 8 with kind 0 on the idle link: %0d cycles", remainder_latency);
+    if (raised != 0)
+      fail(test_name, $sformatf("%0d miss requests for lines (%h, 6) and (%h, 2), expected both to hit", raised, pc, remainder_pc));
+    if (latency != 6)
+      fail(test_name, $sformatf("hit latency %0d cycles for the block of 8 at PC %h with kind 0 on the idle link, expected 6", latency, pc));
+    if (remainder_latency != 7)
+      fail(test_name, $sformatf("remainder line (%h, 2) first sampled by rename at edge %0d, expected edge 7 with fb_valid low from edge 0",
+                                remainder_pc, remainder_latency));
+    if (latency > hit_latency)
+      hit_latency = latency;
 
     decoder.log_beats      = 1;
     scoreboard.log_cycles  = 1;

@@ -83,13 +83,15 @@ module uoc_decoder_model
     return request_pc.size() == 0;
   endfunction
 
-  // The serial only folds 16 bits into the op, so one that would repeat an
-  // earlier op of another code version is skipped.
+  // A serial whose op would repeat an earlier op of another PC or another
+  // code version is skipped, so every op names one instruction.
   function bit serial_clashes(logic [47:0] pc, int unsigned count, int unsigned version, int unsigned candidate);
+    logic [47:0] op_pc;
     logic [63:0] op;
     for (int unsigned index = 0; index < count; index++) begin
-      op = op_of(pc + 48'(4 * index), version, candidate);
-      if (decoded_ops.exists(op) && decoded_ops[op].version != version)
+      op_pc = pc + 48'(4 * index);
+      op    = op_of(op_pc, version, candidate);
+      if (decoded_ops.exists(op) && (decoded_ops[op].pc != op_pc || decoded_ops[op].version != version))
         return 1;
     end
     return 0;

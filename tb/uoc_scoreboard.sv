@@ -177,14 +177,14 @@ module uoc_scoreboard
     decoded_t     source;
 
     if (expected.size() == 0) begin
-      fail("rename", $sformatf("lane %0d op %h (PC %h) with no instruction outstanding", lane, op, pc_of_op(op)));
+      fail("rename", $sformatf("lane %0d op %h (%s) with no instruction outstanding", lane, op, op_source(op)));
       return;
     end
     want = expected.pop_front();
 
     if (!decoded_ops.exists(op)) begin
-      fail("rename", $sformatf("lane %0d op %h (PC %h) never came from the decoder, expected %s (block %0d instruction %0d)",
-                               lane, op, pc_of_op(op), describe(want.op_pc, want.oldest_version, code_version),
+      fail("rename", $sformatf("lane %0d op %h never came from the decoder, expected %s (block %0d instruction %0d)",
+                               lane, op, describe(want.op_pc, want.oldest_version, code_version),
                                want.block, want.index));
     end else begin
       source = decoded_ops[op];
@@ -233,9 +233,9 @@ module uoc_scoreboard
     instruction_t entry;
 
     if (trace)
-      $display("cycle %0d rst_n %b redirect %b code %b | fb %b%b %h | mr %b%b %h %0d | dec %b %0d %b | rn %b %h credit %0d | expected %0d",
+      $display("cycle %0d rst_n %b redirect %b code %b | fb %b%b %h | mr %b%b %h %0d | dec %b %0d %b | rn %b %s credit %0d | expected %0d",
                cycle_now, rst_n, flush_redirect, flush_code, fb_valid, fb_ready, fb_data, mr_valid, mr_ready, {mr_pc, 2'b00},
-               mr_count, dec_valid, dec_count, dec_last, rn_valid, pc_of_op(rn_op[63:0]), rn_credit, expected.size());
+               mr_count, dec_valid, dec_count, dec_last, rn_valid, op_source(rn_op[63:0]), rn_credit, expected.size());
 
     if (!armed) begin
       armed   = !rst_n;

@@ -61,17 +61,22 @@ package uoc_tb_pkg;
   // Ops and packets
   // ===========================================================================
 
-  // An op shows its own PC in [47:2] and the low bits of its code version in
-  // [1:0]. The top 16 bits are a hash of both, so every bit toggles, XORed
-  // with the serial number of the decoder return that made the op. A copy
-  // read from the cache then differs from a later pass-through of its line.
-  function automatic logic [63:0] op_of(logic [47:0] pc, int unsigned version, int unsigned serial);
+  // Finalizer of SplitMix64, one to one on 64 bits
+  function automatic logic [63:0] scramble(logic [63:0] value);
     logic [63:0] mix;
-    mix = {16'h0, pc} ^ (64'(version) * 64'hD6E8_FEB8_6659_FD93);
-    mix = (mix ^ (mix >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    mix = (value ^ (value >> 30)) * 64'hBF58_476D_1CE4_E5B9;
     mix = (mix ^ (mix >> 27)) * 64'h94D0_49BB_1331_11EB;
-    mix = mix ^ (mix >> 31);
-    return {mix[15:0] ^ serial[15:0], pc[47:2], version[1:0]};
+    return mix ^ (mix >> 31);
+  endfunction
+
+  // No op field holds its PC or code version, so every bit of the queue and
+  // the rename lanes is random. Only decoded_ops gives them. Each step is one
+  // to one, so one PC and version give a different op for every serial, and
+  // a copy read from the cache differs from a later pass-through of its line.
+  function automatic logic [63:0] op_of(logic [47:0] pc, int unsigned version, int unsigned serial);
+    logic [63:0] key;
+    key = scramble({version[15:0], pc});
+    return scramble(key ^ (64'(serial) * 64'h9E37_79B9_7F4A_7C15));
   endfunction
 
   // Every op that the decoder model has made, with its PC and code version
@@ -82,8 +87,10 @@ package uoc_tb_pkg;
 
   decoded_t decoded_ops[logic [63:0]];
 
-  function automatic logic [47:0] pc_of_op(logic [63:0] op);
-    return {op[47:2], 2'b00};
+  function automatic string op_source(logic [63:0] op);
+    if (!decoded_ops.exists(op))
+      return "not from the decoder";
+    return $sformatf("PC %h version %0d", decoded_ops[op].pc, decoded_ops[op].version);
   endfunction
 
   localparam logic [1:0] KIND_BLOCK  = 2'd0;
