@@ -16,11 +16,17 @@ set touched {}
 # Clock-pin slew
 # ------------------------------------------------------------------------------
 
-# A leaf net whose flops lie far apart leaves the far ones with a slow edge.
-# Sign-off allows 60 ps at TT, and SS slews of the tree run 1.1 times TT.
-# Every flop clock pin above 58 ps at SS that lies more than 15 um from its
-# driver seeds a group of the net's sinks within 10 um of it, and each group
-# is moved onto a buffer of its own at its centre.
+# A leaf net whose sinks lie far apart leaves the far ones with a slow edge.
+# Sign-off allows 60 ps at TT on the flops' clock pins, and the tree's SS
+# slews run 1.1 times TT. A clock gate's CLK pin is held to the same figure,
+# since a slow edge there slows the gate's output to its flops. Every flop or
+# clock-gate clock pin above 58 ps at SS that lies more than 15 um from its
+# driver moves to the nearest other leaf driver within 15 um, which keeps it
+# at the leaf level. Without such a leaf it seeds a group of the net's sinks
+# within 10 um of it, and the group is moved onto a buffer of its own at its
+# centre. In hitlat-1 a root leaf fed three clock-gate clones 50 um from its
+# buffer and one 135 um away, which reached 112 ps at TT, and a buffer of
+# their own made the gated rename port registers 78 ps late at SS.
 proc pin_xy {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -39,8 +45,10 @@ proc net_driver {net} {
   return ""
 }
 
+set gate_clocks [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+                   -filter "lib_pin_name == CLK"]
 set slow_nets {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [concat [all_registers -edge_triggered -clock_pins] $gate_clocks] {
   if {[get_property $pin slew_max] <= 58.0} continue
   set iterm [sta::sta_to_db_pin $pin]
   if {[[[$iterm getInst] getMaster] isBlock]} continue
@@ -49,7 +57,31 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 
 set far_limit   [expr {15.0 * $dbu}]
 set group_limit [expr {10.0 * $dbu}]
+
+# Leaf drivers of the built tree
+set leaf_drivers {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  set driver [net_driver $net]
+  if {$driver ne ""} { lappend leaf_drivers $driver }
+}
+
+proc nearest_leaf {seed current limit} {
+  set best ""
+  set best_distance $limit
+  foreach driver $::leaf_drivers {
+    if {[$driver getNet] eq $current} continue
+    set span [distance $seed $driver]
+    if {$span <= $best_distance} {
+      set best $driver
+      set best_distance $span
+    }
+  }
+  return $best
+}
+
 set index 0
+set emptied {}
 dict for {name slow} $slow_nets {
   set net    [$block findNet $name]
   set driver [net_driver $net]
@@ -58,6 +90,17 @@ dict for {name slow} $slow_nets {
   set taken {}
   foreach seed $slow {
     if {[dict exists $taken $seed] || [distance $seed $driver] <= $far_limit} continue
+    set leaf [nearest_leaf $seed $net $far_limit]
+    if {$leaf ne ""} {
+      set target [$leaf getNet]
+      $seed disconnect
+      $seed connect $target
+      dict set taken $seed 1
+      lappend touched $name [$target getName]
+      puts [format "clock_fixes: sink %s moved from %s to %s, %.1f um from its driver" \
+        [$seed getName] $name [$target getName] [expr {[distance $seed $leaf] / double($dbu)}]]
+      continue
+    }
     set group {}
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver || [dict exists $taken $iterm]} continue
@@ -89,6 +132,17 @@ dict for {name slow} $slow_nets {
   if {![dict size $taken]} {
     puts "clock_fixes: clock net $name is slow but has no far sink"
   }
+  if {[llength [$net getITerms]] == 1} { lappend emptied $net }
+}
+
+# A leaf buffer whose sinks all moved away is removed with its net
+foreach net $emptied {
+  set buffer [[net_driver $net] getInst]
+  puts "clock_fixes: [$buffer getName] drives nothing and is removed with [$net getName]"
+  set input [$buffer findITerm A]
+  if {$input ne "NULL"} { $input disconnect }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
 }
 
 # ------------------------------------------------------------------------------
