@@ -93,13 +93,26 @@ follows:
 1. A fetch block of n instructions at PC p is accepted and a partial line ends
    at p. The t = count + n instructions (2 to 13) are cut into lines of six
    from the partial line's start while at least six remain, and the rest (0
-   to 5) becomes the new partial line.
+   to 5) becomes the new partial line. If the partial line holds the first
+   instruction of a block and t is under six, the t instructions are emitted
+   as one line instead.
 2. A fetch block is accepted and no partial line ends at p. A held partial
    line is emitted as a line of its own, and the block is cut alone in the
    same way.
-3. ``fb_valid`` is low. A held partial line is emitted.
-4. ``fb_valid`` is high and no fetch block is accepted (``fb_ready`` is low,
-   or the packet is of kind 1, 2 or 3). The partial line waits.
+3. No fetch block is accepted, an FTQ entry is free at the start of the
+   cycle, and the held partial line holds the first instruction of a block or
+   no fetch block waits on the link (``fb_valid`` is low, or the packet is of
+   kind 1, 2 or 3). A held partial line is emitted.
+4. No fetch block is accepted and rule 3 does not apply: a fetch block waits
+   with ``fb_ready`` low and the partial line holds no block's first
+   instruction, or the FTQ is full. The partial line waits.
+
+A partial line holds the first instruction of a block when the block that
+left it emitted no line (a block of one to five instructions cut alone, or a
+join with t under six). Such a line is written into the FTQ at the edge after
+the block's sampling edge whatever follows on the link, as long as an FTQ
+entry is free. The remainder of a block of six or more waits for the next
+block, so straight-line blocks of eight give lines of six.
 
 The partial line is discarded by a redirect flush and by reset, and kept by a
 code-write flush. Every line reaches rename exactly
@@ -304,8 +317,8 @@ Figure                           Measured as                                    
 ===============================  ==================================================================  =====================
 
 From an idle block, a hit takes exactly 6 edges for a block of six or more
-instructions and 7 for a shorter block with ``fb_valid`` low in the next
-cycle. A decoder beat takes exactly 3 edges. The first miss request for a
+instructions and 7 for a shorter block, whatever follows the block on the
+link. A decoder beat takes exactly 3 edges. The first miss request for a
 fetch block sampled at edge 0 is high in cycle 3 at the earliest. The block
 reads one line per cycle, so shorter lines give proportionally fewer ops.
 
@@ -355,8 +368,8 @@ Cycle or edge  Behaviour
 cycle k        every transfer on every link is old-path and dropped by its receiver: the fetch
                block, the miss request, the decoder beat, the ops on ``rn_valid`` and the
                credits. A configuration packet in cycle k is still applied
-cycle k+1      ``fb_ready``, ``mr_valid`` and ``rn_valid`` are low, credits are ignored, and the
-               decoder sends no beat
+cycle k+1      ``fb_ready``, ``mr_valid`` and ``rn_valid`` are low, credits are ignored, the
+               decoder sends no beat, and no cache read issues, so no tree is updated
 edge k+2       the FTQ, the partial line, every lookup, the queue and every outstanding request
                are emptied, fill entries still waiting for ops are cancelled, the credit
                counter is 24 and the mode is deliver
@@ -391,6 +404,10 @@ edge k+2       every valid bit is cleared, both fill entries are cancelled in ev
 cycle k+2      lookups start again at the oldest line that is not committed
 cycle k+5      earliest newly raised ``mr_valid``
 =============  ================================================================================
+
+A line that is not committed needs ``flush_code`` low in the three cycles
+before its read or request, so while ``flush_code`` is high in every second or
+third cycle no line leaves, and delivery resumes when the flushes stop.
 
 A line is committed when its cache read issued in cycle k or earlier, or when
 its miss request was raised by edge k+1 (``mr_valid`` high for it in cycle
@@ -434,7 +451,8 @@ Fill victim and a waiting hit       The way of the waiting hit is not a candidat
 Same line missing twice             One fill entry at most. The second request passes through and is not built.
                                     A line that misses again after its fill entry is freed may get a new entry,
                                     and that fill is dropped at its write cycle. Both requests are sent to
-                                    rename in order.
+                                    rename in order. An entry is free for a new allocation from the cycle after
+                                    its write cycle.
 Two complete fill entries           Written oldest first.
 Fill valid set and a clear          A clear at the same edge by a code-write flush or a configuration packet
                                     wins.

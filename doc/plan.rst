@@ -65,37 +65,49 @@ to six instructions and ends only where one of these holds:
 * it has reached six instructions,
 * the next fetch block is not sequential (its first PC differs from the end PC
   of the previous block, because that block ended in a predicted-taken branch),
-* no next fetch block is waiting (``fb_valid`` is low while a partial line is
-  held).
+* it holds the first instruction of the block accepted in the previous cycle,
+  which must reach the FTQ at the edge after that block's sampling edge,
+* no next fetch block is waiting (``fb_valid`` is low, or the packet is not a
+  fetch block, while a partial line is held).
 
 The line builder in ``uoc_fetch_in`` holds at most one partial line (start PC
-and a count of 1 to 5). Its end PC is the start PC plus four bytes per
+and a count of 1 to 5) and a flag that marks a partial line holding the first
+instruction of a block. Its end PC is the start PC plus four bytes per
 instruction. The builder acts as follows in each cycle:
 
 1. When a fetch block of n instructions at PC p is accepted and a partial line
    is held whose end PC equals p, the block joins it. The t = count + n
    instructions (2 to 13) are cut into lines of six from the partial line's
    start while at least six remain, and the rest (0 to 5) becomes the new
-   partial line.
+   partial line. If the held line holds a block's first instruction and t is
+   under six, the t instructions are emitted as one line instead.
 2. When a fetch block is accepted and no partial line is held, or the held one
    does not end at p, the held line is emitted as a line of its own. The block
    is then cut alone in the same way.
-3. In a cycle with ``fb_valid`` low, a held partial line is emitted.
-4. In a cycle with ``fb_valid`` high that transfers no fetch block (the packet
-   is not accepted, or it is of another kind), the partial line waits.
+3. In a cycle that accepts no fetch block, a held partial line is emitted if
+   an FTQ entry is free at the start of the cycle and the line holds a block's
+   first instruction or no fetch block waits on the link (``fb_valid`` low, or
+   a packet of kind 1, 2 or 3).
+4. Otherwise, in a cycle that accepts no fetch block, the partial line waits.
+
+A block that emits no line of its own (one to five instructions cut alone, or
+a join with t under six) leaves a partial line that holds its first
+instruction. A block that emits a line leaves at most a remainder, which holds
+no block's start and may wait for the next block.
 
 At most two lines are written into the FTQ in one cycle. ``fb_ready`` is high
 only when the FTQ has room for two more lines after the cycle's allocation,
-counted without the entries freed in that cycle. A partial line is emitted in
-a cycle with ``fb_valid`` low only if an FTQ entry is free, and otherwise
-waits, so a later sequential block can still join it. Line boundaries can
-therefore depend on the FTQ's occupancy when it is full. The op stream at
-rename does not. A partial line is discarded by a redirect flush and by reset, and kept by
-a code-write flush.
+counted without the entries freed in that cycle. The FTQ's occupancy at the
+start of a cycle decides rule 3, so an entry freed in that cycle does not
+count, and with the FTQ full the held line waits. Line boundaries can
+therefore depend on the FTQ's occupancy when it is full. The op stream at rename does not. A partial line is discarded by a
+redirect flush and by reset, and kept by a code-write flush.
 
 Straight-line code sent as blocks of eight instructions gives lines of six:
-the first block gives one line and a partial line of two, the second joins it
-and gives one line and a partial line of four, and the third gives two lines.
+the first block gives one line and a remainder of two, the second joins it
+and gives one line and a remainder of four, and the third gives two lines.
+Blocks of two to five instructions that follow each other give lines of their
+own joined count, because each leaves a line that holds its start.
 
 2.2 Lookup key and tag entry
 ----------------------------
@@ -198,9 +210,10 @@ Out    5      ``rn_valid`` high                                                 
 Latency is counted in clock edges, from the edge that samples the accepted
 transfer (edge 0) to the edge at which rename first samples the ops. A hit
 from a block of six or more instructions takes 6 edges. A block of fewer than
-six instructions from an idle block takes 7, because its partial line is
-closed in cycle 0 (``fb_valid`` low) and written into the FTQ at edge 1. The
-limit is 7, so the margin is one edge for long blocks and none for short ones.
+six instructions from an idle block takes 7, because its partial line holds
+the block's first instruction, leaves the line builder in cycle 0 whatever
+follows on the link, and is written into the FTQ at edge 1. The limit is 7,
+so the margin is one edge for long blocks and none for short ones.
 
 Decoder ops are sampled into ``uoc_dec_in`` at edge 0, written into the queue
 at edge 1 and loaded into the output register at edge 2, so rename samples
@@ -522,7 +535,7 @@ The models also fixed the following rules. A complete fill entry takes the
 tag macros ahead of the lookup. At a code-write flush the fill tag is cleared
 in the request register and in every outstanding-line entry, including one
 pushed at the edge of the flush. The decoder decodes a request at its
-acceptance, so a request accepted up to the flush cycle may carry old code.
+acceptance, so a request accepted before the flush cycle may carry old code.
 A second request may be raised in the cycle after the first is accepted.
 
 6 Floorplan
