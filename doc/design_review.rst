@@ -149,11 +149,15 @@ Section 3 gives where each named test or check runs.
      - Latency is counted in edges from acceptance to rename's first sample.
        Without the line register a hit takes 6 and the pass-through 3. As
        built, a block of fewer than six instructions from an idle block takes
-       7, because its partial line is closed one cycle later.
-     - ``+test=latency``, which requires exactly 6 or 7 and 3, and whose
+       7, because its partial line holds the block's first instruction and
+       leaves the line builder in the next cycle, whatever follows on the
+       link (a packet of any kind, a joining block or nothing).
+     - ``+test=latency``, which requires exactly 6 or 7 and 3, also for a
+       short block followed by a configuration packet, by packets of kinds 2
+       and 3, and by one and by two joining blocks of two, and whose
        ``FIGURE`` lines are judged by the goals
        ``bench_max_hit_latency_cycles`` (at most 7) and
-       ``bench_max_passthrough_latency_cycles`` (at most 4). signoff-9
+       ``bench_max_passthrough_latency_cycles`` (at most 4). signoff-13
        recorded 7 and 3.
    * - R13
      - A redirect dropped configuration packets that waited in the FTQ.
@@ -228,8 +232,9 @@ each.
        rate is four ops per cycle, and a third of the line storage is empty.
      - serious
      - C1. Lines join sequential fetch blocks and end only at six
-       instructions, at a predicted-taken branch, or when no block is
-       waiting. The FTQ holds lines. This reverses N1.
+       instructions, at a predicted-taken branch, when no block is waiting,
+       or in the cycle after a block whose first instruction they hold. The
+       FTQ holds lines. This reverses N1.
      - ``+test=workload`` (blocks of eight instructions) against the goal
        ``bench_hit_ops_per_cycle``, and
        ``test_line_joining_of_straight_line_blocks`` of

@@ -120,10 +120,10 @@ each mode alone.
 
 The block's clock tree is built and balanced inside it, so the chip sees one
 clock pin with a fixed insertion delay. The neighbours' registers that talk
-to the block's 1,724 port registers must be balanced to the insertion delay
+to the block's 1,725 port registers must be balanced to the insertion delay
 at those registers, which is given for each corner in the following table.
 The mean and the latest port register are the sign-off command's, on its
-extraction, in run release-5. The range about the flop mean is from the
+extraction, in run signoff-13. The range about the flop mean is from the
 final stage's clock reports on the flow's extraction
 (``build/flow/reports/clock_final_*.rpt``) of the same run.
 
@@ -131,15 +131,15 @@ final stage's clock reports on the flow's extraction
 Corner  Mean arrival      Latest port register     Port registers about the flop
         (ps)              (ps)                     mean, flow extraction (ps)
 ======  ================  =======================  ==================================
-SS      308.0             358.8 (+50.9)            -28.5 to +53.4
-TT      234.4             279.6 (+45.2)            -23.0 to +47.8
-FF      192.4             236.0 (+43.6)            -20.0 to +46.4
+SS      309.0             351.5 (+42.5)            -25.9 to +43.8
+TT      233.3             269.2 (+35.9)            -20.7 to +38.8
+FF      190.8             225.1 (+34.4)            -17.8 to +37.1
 ======  ================  =======================  ==================================
 
 The specification holds every port register within 58.8 ps of the mean
-(5% of the period), which release-5 meets at every corner. The latest port
-registers are in ``u_rename_out``, and the earliest are the FTQ's PC
-registers of entry 2.
+(5% of the period), which signoff-13 meets at every corner. The latest port
+register is a rename valid register at SS and an FTQ PC register of entry 6
+at TT and FF, and the earliest are decoder-beat registers of ``u_dec_in``.
 
 The Liberty models carry the same delays inside their port arcs, so a chip
 timed with them needs no further clock figure.
@@ -148,30 +148,29 @@ timed with them needs no further clock figure.
 ======
 
 The block has 16 scan chains between ``scan_in[15:0]`` and ``scan_out[15:0]``
-on the west edge. Every flop is a scan flop, the chains hold 368 flops (chains 0 to 8) or
-367 flops (chains 9 to 15), 5,881 in all, and they invert, because the scan flops have only a QN
+on the west edge. Every functional flop is a scan flop, the chains hold 368 flops (chains 0 to 9) or
+367 flops (chains 10 to 15), 5,882 in all, and they invert, because the scan flops have only a QN
 output. The chain order is written by ``make place`` to
 ``build/flow/reports/scan_chains.txt`` and is carried by the routed netlist.
 A shift of one pattern takes 368 cycles, or 3.68 us at 100 MHz. The shift
-simulation of every chain on the final netlist passed in run release-5.
+simulation of every chain on the final netlist passed in run signoff-13.
 
-``scan_en`` is held low in functional mode. In release 1.0, the released
-block, the shift mode holds it at 1 by case analysis, so no transition of it
-is timed: ``scan_en`` must be high before the shift clock starts and low
-again only after it stops, and it is buffered inside the block as a chain of
-``BUFx24`` cells (5 to 26 levels, up to 2.17 ns from the port at SS).
-
-Release 1.1, which is built by the flow as it now stands but is not yet
-signed off, drops that obligation. In its shift mode ``scan_en`` is a data
+``scan_en`` is held low in functional mode. In the shift mode it is a data
 input like any other port: the chip's test controller may switch it with the
 shift clock running, one shift cycle ahead of the capture pulse, and it must
 arrive within 2.0 ns of the shift clock edge (its input delay in
 ``constraints/capelin_uoc.shift.sdc``, against the block's mean register
-clock, with a minimum of 0). Inside the block it is buffered from its west pin
-by a buffer tree of four levels (the port buffer, four ``BUFx16f``, 32
-``BUFx12f`` and 256 ``BUFx6f`` leaves, about 27 pins each), and its paths to
-every SE pin and every clock gate's test enable are timed at the shift clock
-at SS and FF.
+clock, with a minimum of 0). Inside the block it is buffered from its west
+pin by a tree (a ``BUFx3`` port buffer, then ``BUFx16f``, ``BUFx12f`` and 256
+``BUFx6f`` leaves) that reaches its 6,864 pins (5,882 SE pins and 982 clock
+gates' test enables) in 4 to 6 levels, at most 396.3 ps from the port at SS
+and 286.8 ps at FF (signoff-13, ``make scan-enable-report``). Its paths are
+timed at the shift clock at SS and FF.
+
+Release 1.0 (tag ``v1.0``) held ``scan_en`` at 1 by case analysis in the
+shift mode and buffered it as a chain of ``BUFx24`` cells (5 to 26 levels, up
+to 2.17 ns at SS), so with that release ``scan_en`` must be high before the
+shift clock starts and low again only after it stops.
 
 During shift the functional outputs toggle, so the neighbours must ignore
 them, for example by being in shift or reset as well. No macro is read or
@@ -212,27 +211,29 @@ instances take 1,440 bumps.
 
 The workload's power is given in the following table, from the sign-off
 command's power check on the final database with the activity of the
-bench's sustained-hit workload (3,187 ns). The macro power is a bound of
+bench's sustained hit stream (the workload run's hit window, 1,411.2 ns),
+in which all eight tag macros and three data macros are read every cycle and
+the queue and rename lanes carry random ops. The macro power is a bound of
 43.4 mW taken from the requirement's figures (specification, section 9.3),
 and the macro models are typical-only, so every figure is an estimate.
 
 ======================  ==========  ==========
 Figure                  TT (mW)     SS (mW)
 ======================  ==========  ==========
-Total                   57.65       55.72
-Macros                  43.48       43.48
-Internal                39.49       38.32
-Switching               6.80        5.36
-Leakage                 1.88        2.56
-Clock network           5.69        4.66
+Total                   61.03       58.47
+Macros                  43.54       43.54
+Internal                40.45       39.13
+Switching               9.22        7.28
+Leakage                 1.88        2.57
+Clock network           5.96        not read
 ======================  ==========  ==========
 
-The TT figures are from the sign-off run of release-5 (0.7 V, 25 C), and the
+The TT figures are from the sign-off run signoff-13 (0.7 V, 25 C), and the
 SS figures from its power check at SS (``make power-ss``, 0.63 V, 100 C).
-Both use the bench's workload run (``+test=workload``, seed 1, 3,187 ns at
-1.176 ns), whose activity comes from a simulation without cell delays, so
-glitch power is left out. The workload's energy is 183.7 nJ at TT and
-177.6 nJ at SS.
+Both take the bench's workload run (``+test=workload``, seed 1, at
+1.176 ns) from 1,726.7 to 3,137.9 ns, whose activity comes from a
+simulation without cell delays, so glitch power is left out. The window's
+energy is 86.1 nJ at TT and 82.5 nJ at SS.
 
 6.3 IR drop
 -----------
@@ -247,30 +248,30 @@ table.
 
 ====  ============  ==========  =================================  ===============  ===============
 Rail  Worst drop    Limit       Place (um), instance               1.25 times,      1.25 times,
-                                                                   scaled           run (release-5)
+                                                                   scaled           run (signoff-13)
 ====  ============  ==========  =================================  ===============  ===============
-VDD   10.7 mV,      2.4%        (27.6, 69.2), tag macro of way 3   1.91%            1.91%, 13.3 mV
-      1.52%
-VSS   12.3 mV,      2.4%        (27.6, 38.7), tag macro of way 0   2.20%            2.20%, 15.4 mV
-      1.76%
+VDD   10.7 mV,      2.4%        (27.6, 69.2), tag macro of way 3   1.91%            1.91%, 13.4 mV
+      1.53%
+VSS   12.4 mV,      2.4%        (27.6, 38.7), tag macro of way 0   2.22%            2.22%, 15.5 mV
+      1.77%
 ====  ============  ==========  =================================  ===============  ===============
 
-The drops are from the sign-off ``ir`` check of release-5 at the workload's
-power (57.65 mW at TT, with the macros at the 43.5 mW bound), against 0.7 V.
-The first column at 1.25 times the power is that drop scaled by 1.25, since
-static drop is linear in current. The second is the last step of
-release-5's ``make signoff`` (``make ir-scaled``), which solves the grid of
-the release database with OpenROAD's solver, fed at the 15 pads only, with
-each instance's power from the sign-off power check times 1.25 (72.06 mW),
-and holds it to 3%. It takes M8 and M9 at M7's sheet resistance (0.401 ohm
-per square), as the sign-off check does, and its run at 1.00 reads the
-sign-off figures to 0.01 mV. With M8 and M9 from the platform's extraction
-rules (0.338 and 0.356 ohm per square) the same run reads 5 to 6% lower
-(1.80% and 2.07%, run ir-2); run ir-3 traced the whole difference to those
-two layers (``runs/release_third.rst``). Both are within 3%; budget the
-larger pair above. The worst drop of both rails lies at the tag cluster on
-the west edge, between the bumps at (25, 25), (25, 75) and (25, 125). The
-macro models are typical-only, so the drop figures are estimates.
+The drops are from the sign-off ``ir`` check of signoff-13 at the
+workload's power (61.03 mW at TT, with the macros at the 43.5 mW bound),
+against 0.7 V. The first column at 1.25 times the power is that drop scaled
+by 1.25, since static drop is linear in current. The second is the last
+step of signoff-13's ``make signoff`` (``make ir-scaled``), which solves the
+grid of the final database with OpenROAD's solver, fed at the 15 pads only,
+with each instance's power from the sign-off power check times 1.25
+(76.29 mW), and holds it to 3%. It takes M8 and M9 at M7's sheet resistance
+(0.401 ohm per square), as the sign-off check does, and its run at 1.00
+reads the sign-off figures to 0.01 mV. With M8 and M9 from the platform's
+extraction rules (0.338 and 0.356 ohm per square) the same solver read 5 to
+6% lower on release 1.0's database (run ir-2, ``runs/release_third.rst``).
+Budget the figures above. The worst drop of both rails lies at the tag
+cluster on the west edge, between the bumps at (25, 25), (25, 75) and
+(25, 125). The macro models are typical-only, so the drop figures are
+estimates.
 
 ``views/drop_VDD.png`` and ``views/drop_VSS.png`` map the worst drop in each
 2 um bin of the outline, white for none and dark red for the worst of the

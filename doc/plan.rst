@@ -953,7 +953,9 @@ does (2 x 1.345 pJ per cycle and 0.13 mW of leakage). The sign-off therefore
 adds 1.58 mW to each data macro, which brings all six to 4.0 mW, and nothing
 to the tag macros, whose Liberty power is already above 0.8 mW. Macro power is
 then 6 x 4.0 + 8 x 2.42 = 43.4 mW, and the drop figure is an upper bound. The
-sign-off power check takes the logic's activity from the bench's workload run.
+sign-off power check takes the logic's activity from the bench's workload run
+over its sustained hit window only (the run's ``hit_window_start_ns`` and
+``hit_window_end_ns``), in which every op bit is random.
 
 The block is fed directly from its own bumps, so the whole 2.4% belongs to
 this level. The grid was sized by drop runs against the whole 2.4%, without a
@@ -963,32 +965,26 @@ half of the drop at the tag cluster lies in the bump mesh. The results are
 given in the following table. Every figure rests on the typical-only macro
 models and is an estimate.
 
-==============  ==========================================  =========  =======  =======
-Run             Database and activity                       Power      VDD      VSS
-==============  ==========================================  =========  =======  =======
-drop run 10     closure flow's floorplan, toggle rate 0.2   65.36 mW   1.50%    1.68%
-signoff-8       eco-4's final database, workload at TT      57.65 mW   1.52%    1.76%
-release-5       release database, workload at TT            57.65 mW   1.52%    1.76%
-ir-2            release database, workload at TT, x 1.00    57.65 mW   1.44%    1.66%
-ir-2            release database, workload at TT, x 1.25    72.06 mW   1.80%    2.07%
-release-5       release database, workload at TT, x 1.00    57.65 mW   1.52%    1.76%
-release-5       release database, workload at TT, x 1.25    72.06 mW   1.91%    2.20%
-==============  ==========================================  =========  =======  =======
+==============  ============================================  =========  =======  =======
+Run             Database and activity                         Power      VDD      VSS
+==============  ============================================  =========  =======  =======
+drop run 10     closure flow's floorplan, toggle rate 0.2     65.36 mW   1.50%    1.68%
+signoff-13      final database, hit window at TT              61.03 mW   1.53%    1.77%
+signoff-13      final database, hit window at TT, x 1.00      61.03 mW   1.53%    1.77%
+signoff-13      final database, hit window at TT, x 1.25      76.29 mW   1.91%    2.22%
+==============  ============================================  =========  =======  =======
 
-signoff-8 and the first release-5 row are the sign-off ``ir`` check. ir-2
-and the two last rows are ``make ir-scaled`` (OpenROAD's solver on the
-release database, fed at the bump pads only, each instance's power from the
-sign-off power check), the last step of ``make signoff`` since ``4071fe3``.
-ir-2 took M8 and M9 from the platform's extraction rules (0.338 and 0.356
-ohm per square) and read 5 to 6% below the sign-off check; release-5 takes
-them at M7's sheet resistance (0.401), as the sign-off check does, and
-reads its figures (run ir-3 traced the difference, ``runs/release_third.rst``).
-At 1.25 times the power the drop is 1.91% and 2.20%, within the
-requirement's 3%.
+The first signoff-13 row is the sign-off ``ir`` check, and the two last rows
+are ``make ir-scaled`` (OpenROAD's solver on the final database, fed at the
+bump pads only, each instance's power from the sign-off power check), the
+last step of ``make signoff``. It takes M8 and M9 at M7's sheet resistance
+(0.401 ohm per square), as the sign-off check does, and its run at 1.00
+reads the sign-off figures. At 1.25 times the power the drop is 1.91% and
+2.22%, within the requirement's 3%.
 
 Drop run 10 puts the worst VDD drop on tag way 3 and the worst VSS drop on tag
-way 0. The workload's power at SS is 55.72 mW (release-1, ``make power-ss``),
-against 57.65 mW at TT.
+way 0, as signoff-13 does. The workload's power at SS is 58.47 mW
+(signoff-13, ``make power-ss``), against 61.03 mW at TT.
 
 10 Timing budgets
 =================
@@ -1119,9 +1115,9 @@ typical-only macro models are estimates.
 ======================  ==============  ===================================  ===================  ===================
 Size                    Planned         Derivation                           Built                Margin as built
 ======================  ==============  ===================================  ===================  ===================
-Hit latency             6 or 7 edges    section 3.2                          7 (signoff-9)        0 edges
-Pass-through latency    3 edges         section 3.2                          3 (signoff-9)        1 edge
-Hit ops per cycle       6               section 4.4                          6 (signoff-9)        none
+Hit latency             6 or 7 edges    section 3.2                          7 (signoff-13)       0 edges
+Pass-through latency    3 edges         section 3.2                          3 (signoff-13)       1 edge
+Hit ops per cycle       6               section 4.4                          6 (signoff-13)       none
 Queue depth             16 to 32        hit stream needs 12 entries (4.4)    32                   20 entries
 Rename credits          24              6 ops x 4-cycle loop (4.8)           24                   none
 FTQ                     16 lines        3 cycles per line, 3 held free       16                   10 lines
@@ -1132,11 +1128,10 @@ Line path slack         +466 ps         section 10.2                         +13
 Bumps                   15              section 9.1                          15                   0.71 um of width
 Macro power for IR      43.4 mW         section 9.3                          43.4 mW              bound, 2.4 x
                                                                                                   18.4 mW
-Drop limit              2.4%            3% / 1.25                            1.76% (signoff-8)    0.64 point
+Drop limit              2.4%            3% / 1.25                            1.77% (signoff-13)   0.63 point
 Utilization             48%             section 6.1                          48.17% (make-3)      none
-Cells                   about 25,000    section 3.1                          46,008 (synth-2),    limit 100,000
-                                                                             50,053 placed
-                                                                             (signoff-8)
+Cells                   about 25,000    section 3.1                          46,006 (signoff-13), limit 100,000
+                                                                             49,502 placed
 ======================  ==============  ===================================  ===================  ===================
 
 The layout is closed with margins of its own on the sign-off reading of the
@@ -1146,28 +1141,31 @@ the step from one route of a netlist to another, which moved setup by 6 ps
 and slew by 18 ps between two routes of the same netlist (signoff-5 and
 signoff-6), and they ease no limit of the specification. The flow aims at
 them with a 25 ps setup margin and a 270 ps slew aim at global route, and a
-5 ps setup margin and a 288 ps slew aim in the ECO. The released database
-meets them as the following table shows.
+5 ps setup margin and a 288 ps slew aim in the ECO. The database of release
+1.0 and that of the hit-latency repair read as the following table shows.
 
 ==================================  ============  ==========  ==========  ===========
-Figure                              Margin        Limit       signoff-8   signoff-6
+Figure                              Margin        Limit       signoff-8   signoff-13
 ==================================  ============  ==========  ==========  ===========
-Setup at SS, func                   +10 ps        0           +10.1 ps    +1.2 ps
-Hold at FF, func                    +5 ps         0           +5.1 ps     +5.6 ps
-Worst signal slew at SS             300 ps        320 ps      285.9 ps    319.4 ps
-Port registers from the flop mean   none          58.8 ps     50.9 ps     40.8 ps
+Setup at SS, func                   +10 ps        0           +10.1 ps    +23.0 ps
+Hold at FF, func                    +5 ps         0           +5.1 ps     +5.0 ps
+Worst signal slew at SS             300 ps        320 ps      285.9 ps    270.5 ps
+Port registers from the flop mean   none          58.8 ps     50.9 ps     42.5 ps
 ==================================  ============  ==========  ==========  ===========
 
-Setup and hold clear their margins by 0.1 ps each.
+In signoff-13 hold at FF (+4.96 ps) misses its margin by 0.04 ps, on a scan
+path inside ``u_ftq``.
 
 12 Verification
 ===============
 
 The self-checking testbench is written from this specification and the
 interface specification by an engineer who did not write the RTL. Its decoder
-model makes each op from the PC, a code version and the serial number of the
-decoder return, so a stale line after a code-write flush shows as a wrong op,
-and an op read from the cache can be told from one that passes through. Its
+model makes each op as a 64-bit hash of the PC, a code version and the
+serial number of the decoder return, so every op bit is random, a stale line
+after a code-write flush shows as a wrong op, and an op read from the cache
+can be told from one that passes through. Only the bench's map of the ops
+that the model made gives an op's PC and version. Its
 rename model has exactly the four-cycle credit loop. Its runs are listed in
 the following table.
 

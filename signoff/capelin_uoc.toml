@@ -71,8 +71,12 @@ reason = "reserved bits of the fetch-block and configuration-packet formats, ign
 # pin of VDD or VSS on M9, so the drop run is fed there. Should the pads stop
 # being pins, their centres (the grid log's BUMP lines) go here as
 # sources.VDD and sources.VSS, each a list of ["M9", x, y].
+# The power check takes the workload run's sustained hit window only, the
+# specified peak, and leaves out reset, the warm-up misses and the drain.
 [power]
-mode = "func"
+mode    = "func"
+from_ns = "hit_window_start_ns"
+to_ns   = "hit_window_end_ns"
 
 # ------------------------------------------------------------------------------
 # Faults
