@@ -95,6 +95,10 @@ place-s1     32      placement    -         -           -         -         -   
 place-s2     32      placement    +2.4      0           +11.7     -         -       -           release11_first.rst
 route-s2     32      global rt.   +9.8      0           +12.0     0         -       -           release11_first.rst
 spare-1      32      final        +6.6      0           +1.1      0         0       16,372      release11_first.rst
+hitlat-1     32      global rt.   +14.6     0           +12.0     0         -       -           hitlat_first.rst
+hitlat-2     32      final        +23.0     0           +5.0      0         0       16,390      hitlat_first.rst
+signoff-12   32      sign-off     +23.0     0           +5.0      -         0       16,390      hitlat_first.rst
+signoff-13   32      sign-off     +23.0     0           +5.0      -         0       16,390      hitlat_first.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
 
 The DRC figures are the router's own counts: after the initial pass for
@@ -164,3 +168,10 @@ place-s1 and place-s2 are trial placements of release 1.1's spare and
 scan-enable stages, route-s2 carried place-s2 to global route, and spare-1
 is ``make signoff THREADS=12 RELEASE=1`` on a copy of the working tree of
 ``2d06a59``; its figures are the final stage's (``runs/release11_first.rst``).
+
+hitlat-1 to signoff-13 lay out and sign off the mended line builder with the
+flow of release 1.1 in work (``runs/hitlat_first.rst``). hitlat-1 was
+stopped before detailed routing on a clock-gate slew fault, hitlat-2 is
+``make final gds THREADS=12`` after its fix, signoff-12 the ``--record``
+run on its database, and signoff-13 ``make signoff THREADS=12 RELEASE=1``
+on the same build, in which every step passed.
