@@ -73,6 +73,9 @@ reason = "reserved bits of the fetch-block and configuration-packet formats, ign
 # ------------------------------------------------------------------------------
 
 # Supply enters only at the bump pads, which the grid script makes block pins
-# of VDD and VSS on M9.
+# of VDD and VSS on M9. Power is taken over the workload's sustained hit
+# window, as in the release's configuration.
 [power]
-mode = "func"
+mode    = "func"
+from_ns = "hit_window_start_ns"
+to_ns   = "hit_window_end_ns"
