@@ -120,8 +120,9 @@ Section 3 gives where each named test or check runs.
        and the tag macros keep their Liberty power. The mesh is sized from a
        first drop run, and the tag cluster lies between a VDD and a VSS bump.
      - Sign-off ``ir`` check, fed only at the bump pads, against 2.4% per
-       rail, and the drop maps of both rails drawn after it. signoff-8 read
-       1.52% on VDD and 1.76% on VSS.
+       rail, over the workload's sustained hit window with random ops, and
+       the drop maps of both rails drawn after it. signoff-13 read 1.53% on
+       VDD and 1.77% on VSS.
    * - R10
      - Bumps alternate along every column, so a VDD strap under x = 25 runs
        through the VSS pad at (25, 75).
