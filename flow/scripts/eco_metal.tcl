@@ -173,7 +173,7 @@ foreach candidate $flops {
   }
 }
 set clock [[$flop findITerm CLK] getNet]
-puts [format "eco_metal: %s takes D from %s, %.2f um from the driver, clock on %s" \
+puts [format "eco_metal: %s takes D behind the inverters on %s, %.2f um from the driver, clock on %s" \
   [$flop getName] [$net getName] [expr {double($flop_distance) / $dbu}] [$clock getName]]
 
 # ------------------------------------------------------------------------------
@@ -204,13 +204,15 @@ foreach {inst input output} [list $first $net $inverted $second $inverted $resto
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
 }
+# The flop reads the net behind the inverter pair. Read at the driver, its
+# 3 um data path broke hold at FF by 3.5 ps in metal-1.
 [$flop findITerm D] disconnect
-[$flop findITerm D] connect $net
+[$flop findITerm D] connect $restored
 
 foreach object $held {
   $object setDoNotTouch 1
 }
-puts "eco_metal: [llength $loads] loads on [$restored getName], [$net getName] feeds [$first getName] and [$flop getName]"
+puts "eco_metal: [llength $loads] loads and [$flop getName] on [$restored getName], [$net getName] feeds [$first getName]"
 
 # ------------------------------------------------------------------------------
 # Route the changed nets
