@@ -153,3 +153,22 @@ is worst at the tag macros of ways 3 (VDD) and 0 (VSS), rose by 0.01 to
 requirements' bar of 0 is met. The worst setup path runs from tag macro 7
 to a valid bit of set 25, and the worst slew is at ``u_tag_array/_4783_/A``
 (``runs/signoff_paths.txt``).
+
+5 release-6: a clean clone
+==========================
+
+release-6 is ``make signoff THREADS=12 RELEASE=1`` from a clean clone of
+``3ce2982`` (the RTL, bench, flow and sign-off configuration of signoff-13,
+with the corrected comment of ``flow/scripts/clock_fixes.tcl``) and an
+empty build folder, in one sitting of 1 h 29 min. Every step passed, and
+the command ended::
+
+    SIGNOFF PASS capelin_uoc: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The clone stands outside the project's folder, where the lock's reference
+is not found, so ``lock`` was not applicable there; CI and signoff-13 ran it
+and passed. ``scripts/compare_builds.py`` found all 18 stage results from
+the synthesis netlist to the GDS equal to hitlat-2's (global route and
+decap by their content digest, the rest byte for byte, against copies of
+hitlat-2's results saved after signoff-13), so signoff-13's figures stand
+for the committed flow, and release-6 read the same figures.
