@@ -1233,10 +1233,13 @@ hit of the eighth line of set 0 after the flush.
 13 RTL freeze
 =============
 
-The RTL is frozen at commit ``f2ef54c``. The files of ``rtl/`` and the
-parameters of ``design.json`` are unchanged from that commit onwards, and
-the first full layout and sign-off run was built from them. A later
+The RTL was frozen at commit ``f2ef54c``, from which release 1.0 was
+built. It was changed once since, at commit ``5111276``, in the line
+builder of ``uoc_fetch_in`` (section 2.1), because a short block's line
+waited behind a following packet and broke the hit latency. That change was
+laid out and signed off in a new run of the whole flow (signoff-13,
+release-6) rather than as an ECO. Every other file of ``rtl/`` and the
+parameters of ``design.json`` are unchanged from ``f2ef54c``. A later
 change to the RTL needs a reason from a report, a review finding or a
-failing test, and is then made as an ECO with its own sign-off
-configuration. The die outline at freeze is 233.712 x 146.070 um (core
-229.392 x 141.750 um, aspect 1.60:1).
+failing test. The die outline is 233.712 x 146.070 um (core 229.392 x
+141.750 um, aspect 1.60:1).

@@ -172,3 +172,39 @@ the synthesis netlist to the GDS equal to hitlat-2's (global route and
 decap by their content digest, the rest byte for byte, against copies of
 hitlat-2's results saved after signoff-13), so signoff-13's figures stand
 for the committed flow, and release-6 read the same figures.
+
+6 metal-1 and metal-2: the metal-only ECO on this base
+=======================================================
+
+``make eco-metal`` ran on release-6's final database in the clean clone.
+Two spare inverters of group 02 went in series into ``u_miss/_207_`` (one
+load, setup +366.2 ps, hold +72.4 ps, 3.3 um from the group) and the spare
+flop ``spare_g02_dff_0``, clocked from ``clknet_leaf_200_clk_regs`` since
+placement, took the net as its D input. Four nets were routed again in one
+router pass with 0 violations and no ``DRT-1231`` stop.
+
+In metal-1 (eight threads, 1,120 s for the edit, route and extraction) the
+flop read the net at its driver, and the flow's reading after the route
+was hold -3.5 ps at FF. The flop now reads the net behind the inverter pair
+(``flow/scripts/eco_metal.tcl``), and metal-2 (twelve threads, 968 s, GDS
+9 s) read the following.
+
+==============================  ==========  ==========
+Flow figure                     before      after
+==============================  ==========  ==========
+Setup at SS                     +23.0 ps    +23.0 ps
+Hold at FF                      +5.0 ps     +5.0 ps
+==============================  ==========  ==========
+
+signoff-14 is the sign-off command with ``--record`` on metal-2's database
+(``signoff/capelin_uoc_eco_metal.toml``, ``[frozen]`` with release-6's final
+database as its start). It ended::
+
+    PASS  frozen       9 of 9 items passed, 261 s
+    SIGNOFF PASS capelin_uoc_eco_metal: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The frozen check counted 0 cells added, removed, resized or moved and 14
+nets rerouted, against the four nets that the stage routed again; which
+other ten nets the check counts was not read. Setup read +23.0 ps at SS and hold +4.96 ps at FF, as on the
+base, and the rows of ``capelin_uoc_eco_metal`` in ``runs/signoff.csv`` are
+signoff-14's. The rehearsal is not released.

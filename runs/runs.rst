@@ -99,6 +99,10 @@ hitlat-1     32      global rt.   +14.6     0           +12.0     0         -   
 hitlat-2     32      final        +23.0     0           +5.0      0         0       16,390      hitlat_first.rst
 signoff-12   32      sign-off     +23.0     0           +5.0      -         0       16,390      hitlat_first.rst
 signoff-13   32      sign-off     +23.0     0           +5.0      -         0       16,390      hitlat_first.rst
+release-6    32      sign-off     +23.0     0           +5.0      0         0       16,390      hitlat_first.rst
+metal-1      32      metal ECO    +23.0     0           -3.5      -         0       -           hitlat_first.rst
+metal-2      32      metal ECO    +23.0     0           +5.0      -         0       -           hitlat_first.rst
+signoff-14   32      sign-off     +23.0     0           +5.0      -         0       -           hitlat_first.rst
 ===========  ======  ===========  ========  ==========  ========  ========  ======  ==========  ===========================
 
 The DRC figures are the router's own counts: after the initial pass for
@@ -174,4 +178,8 @@ flow of release 1.1 in work (``runs/hitlat_first.rst``). hitlat-1 was
 stopped before detailed routing on a clock-gate slew fault, hitlat-2 is
 ``make final gds THREADS=12`` after its fix, signoff-12 the ``--record``
 run on its database, and signoff-13 ``make signoff THREADS=12 RELEASE=1``
-on the same build, in which every step passed.
+on the same build, in which every step passed. release-6 is ``make signoff
+THREADS=12 RELEASE=1`` from a clean clone of ``3ce2982``, equal to hitlat-2
+in every stage. metal-1 and metal-2 are ``make eco-metal`` on release-6's
+database, and signoff-14 the ``[frozen]`` sign-off of metal-2 with
+``--record``.

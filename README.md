@@ -30,9 +30,13 @@ build: the own scripts, the views, the sign-off command with `--release`
 maps, the power check at SS and the drop at 1.00 and 1.25 times the
 workload's power, every step passing (`runs/hitlat_first.rst`). The power
 check takes the workload's sustained hit window with random op contents.
-The figures below are the sign-off command's, on its extraction, from
-signoff-13 on the content of commit `29e81ce`, except one comment of
-`flow/scripts/clock_fixes.tcl` that was corrected after the run.
+release-6, `make signoff THREADS=12 RELEASE=1` from a clean clone of
+`3ce2982` with an empty build folder, passed every step in one sitting of
+1 h 29 min and ended `SIGNOFF PASS`; all 18 of its stage results, from the
+synthesis netlist to the GDS, are equal to hitlat-2's. The figures below
+are the sign-off command's, on its extraction, from signoff-13, and
+release-6 read the same. The commits after `3ce2982` change the metal-only
+ECO stage, its configuration and the records only.
 
 | Target                                   | Limit                | Measured                              | Run            |
 |------------------------------------------|----------------------|---------------------------------------|----------------|
@@ -105,9 +109,21 @@ specified peak workload, and five corrections of the specification.
 - The clock-tree repair now holds clock-gate clock pins to the clock-pin
   slew limit and moves a far sink to a nearby leaf (`runs/hitlat_first.rst`,
   section 2).
-- `.ci/run` passed on a clean clone of `3b5fa98` (the RTL, bench and flow
-  as signed off, before the power window and records) with an empty HOME in
-  885 s.
+- `make eco-metal` on release-6's database (metal-2) put two spare
+  inverters in series into `u_miss/_207_` and a spare flop behind them,
+  routed four nets in one pass with no DRT-1231 stop in 968 s, and kept
+  setup at +23.0 ps and hold at +5.0 ps (flow reading). Its `[frozen]`
+  sign-off, signoff-14, ended `SIGNOFF PASS` with 0 cells added or moved
+  and 14 nets rerouted. A first attempt (metal-1), in which the flop read
+  the net at its driver, gave hold -3.5 ps at FF.
+- `.ci/run` passed on a clean clone of `5b53d07` (the signed-off design
+  with the metal-only ECO's fix and the records of release-6) with an empty
+  HOME in 782 s; the later commits change only the records, the README and
+  the specification's section 13.
+
+The RTL changed from the frozen `f2ef54c` only in `rtl/uoc_fetch_in.sv`
+(`5111276`, specification, section 13). Nothing in the locked limits was
+found to misstate the requirements.
 
 Release 1.0 (tag `v1.0`, commit `4071fe3`) stays buildable from its tag and
 keeps its release-5 sign-off, but it has the hit-latency fault above and
@@ -117,12 +133,12 @@ release 1.0 are in `runs/release_third.rst`.
 Open:
 
 - Release 1.1 (spare cells, decap cells, the timed scan-enable tree and a
-  rehearsed metal-only ECO) is not released: the release run from a clean
-  clone, tag `v1.1`, and `make eco-metal` on this database with its
-  `[frozen]` sign-off are not done. The signed-off database already carries
+  rehearsed metal-only ECO) is not tagged. The signed-off database carries
   the 49 spare groups (1.29% of the cell area, reach 19.4 um), 25,088 decap
-  cells and the scan-enable tree; `make eco-metal` was rehearsed only on a
-  scratch base from release 1.0 (`runs/release11_first.rst`).
+  cells and the scan-enable tree, and release-6 and signoff-14 above are
+  its clean-clone run and its metal-only rehearsal; the hold margin, DRC
+  draws on the new GDS, the cause of the DRT-1231 stops and the review
+  table's entries for release 1.1 are not done.
 - Hold at FF is +4.96 ps, 0.04 ps under the closure margin of +5 ps that
   release 1.0 kept (the requirements' bar of 0 is met). No further attempt
   was made.
