@@ -208,3 +208,20 @@ nets rerouted, against the four nets that the stage routed again; which
 other ten nets the check counts was not read. Setup read +23.0 ps at SS and hold +4.96 ps at FF, as on the
 base, and the rows of ``capelin_uoc_eco_metal`` in ``runs/signoff.csv`` are
 signoff-14's. The rehearsal is not released.
+
+7 DRC draws
+===========
+
+The sign-off DRC judges 72 of the die's 360 windows per draw. On
+release-6's GDS, which equals hitlat-2's, three more draws ran with
+``--only drc`` and ``--seed`` 2, 3 and 4. Each passed (3 of 3 items, no
+marker in the judged rules), and ``scripts/drc_windows.py`` counted the
+windows covered (each folder named here by its draw)::
+
+    release-6 (full run): 72 windows, 70 distinct
+    seed 2: 72 windows, 72 distinct
+    seed 3: 72 windows, 72 distinct
+    seed 4: 72 windows, 71 distinct
+    DRC WINDOWS 158 distinct in 4 runs
+
+The other 202 windows of this GDS were not checked.

@@ -57,7 +57,7 @@ ECO stage, its configuration and the records only.
 | Signal layers                            | M1 to M7             | M2 to M7                              | signoff-13     |
 | Router violations                        | 0                    | 0                                     | signoff-13     |
 | LVS (shorts, opens)                      | 0                    | 0 shorts, 0 of 50,572 nets open       | signoff-13     |
-| DRC markers (judged rules)               | 0                    | 0 (72 of 360 windows, one draw)       | signoff-13     |
+| DRC markers (judged rules)               | 0                    | 0 (158 of 360 windows, four draws)    | release-6      |
 
 ## Building
 
@@ -136,14 +136,15 @@ Open:
   rehearsed metal-only ECO) is not tagged. The signed-off database carries
   the 49 spare groups (1.29% of the cell area, reach 19.4 um), 25,088 decap
   cells and the scan-enable tree, and release-6 and signoff-14 above are
-  its clean-clone run and its metal-only rehearsal; the hold margin, DRC
-  draws on the new GDS, the cause of the DRT-1231 stops and the review
-  table's entries for release 1.1 are not done.
+  its clean-clone run and its metal-only rehearsal. The hold margin, the
+  cause of the DRT-1231 stops and the review table's entries for release
+  1.1 are not done.
 - Hold at FF is +4.96 ps, 0.04 ps under the closure margin of +5 ps that
   release 1.0 kept (the requirements' bar of 0 is met). No further attempt
   was made.
-- The sign-off DRC judges 72 of the die's 360 windows per draw, and only
-  signoff-13's draw was run on this GDS.
+- The sign-off DRC judges 72 of the die's 360 windows per draw. Four draws
+  on this GDS (release-6's and seeds 2 to 4) covered 158 windows with no
+  marker in the judged rules; the other 202 were not checked.
 - The clock-pin slew failure of spare-1 (78.9 ps at TT) was read on a
   database that no longer exists, so whether it had the cause found in
   hitlat-1 was not shown.
